@@ -1,0 +1,121 @@
+Design review
+=============
+
+The architecture plan was checked against concrete cases before design work began. Each case was worked through the plan
+step by step, and the area, pin, timing, clock and power budgets were recomputed. The table keeps every fault that a
+failing case showed, with its fix and the test or run that covers it. The fixes are part of the Specification and
+Interface chapters. A later change to the architecture is checked the same way and added here.
+
+Bench runs are plusargs of the top-level testbench. The last column records the outcome of each covering test or run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 27 16 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - R1
+     - The tile had no reset, and every restart loaded its snapshots. After power-up, or when calibration was enabled, the
+       first restart drained unknown snapshots and started a walk and an interrupt. An unknown S0 near 2\ :sup:`31` at an
+       offset shift of 20 gave a correction near 2\ :sup:`11`, so every offset code saturated at 63 and was written to the
+       ADC during traffic.
+     - Serious
+     - The tile input ``beat_close`` marks only the restart that ends a full window. Only it loads the snapshots and
+       starts a drain, a walk and an interrupt.
+     - ``+test=core_reset``, ``+test=enable``
+     - Not yet run
+   * - R2
+     - At W = 10 and full rate, window N closes at cycle T and drains until about T+320. Clearing ``CAL_EN`` at T+40 and
+       setting it at T+60 sent a restart at about T+62, which overwrote every snapshot with a partial window. The banks
+       then held sums of two windows, which were walked and reported.
+     - Serious
+     - The ``beat_close`` rule of R1. A window that has closed is always drained, walked and reported, whatever
+       ``CAL_EN`` does afterwards.
+     - ``+test=enable``
+     - Not yet run
+   * - R3
+     - The walk used raw window sums after the boundary, with the W and shifts in force at that time. After a change from
+       W = 24 and k = 22 to W = 10 and k = 8, an S0 of magnitude 2\ :sup:`23` from the old window was walked with k = 8.
+       The correction of 32,768 saturated every offset code.
+     - Serious
+     - W, the three shifts and the three loop enables are copied when a window opens and travel with it to its walk.
+     - ``+test=config``
+     - Not yet run
+   * - R4
+     - The kit's macro models OR each write into the stored word. The memory starts unknown, so in a four-state run every
+       zero bit read back unknown after the first drain, and the codes and ``trim_strobe`` became unknown. In two-state
+       runs a second window was ORed into the first (5 and then 2 read back as 7), and so was a second capture. Read
+       data also became unknown one cycle after any cycle without chip enable.
+     - Serious
+     - Every simulation binds the project's own model of each macro, in which a write replaces the word. Read data is
+       registered only in the cycle after a read.
+     - ``+test=workload`` and ``+test=capture``, with at least three windows and two captures to the same addresses, and
+       the four-state reset simulation
+     - Not yet run
+   * - R5
+     - The ready outputs come from ``axi_clk`` flops to meet the 890 ps output budget, so they reacted to the synchronized
+       core reset only at the next AXI edge, one or two core cycles after the core logic had entered reset. A master
+       holding a request in that gap completed a handshake with logic in reset.
+     - Serious
+     - The slave sees the synchronized core reset two core cycles before the core logic does and releases ready only
+       after the core logic has left reset. A transaction accepted before the reset completes with SLVERR.
+     - ``+test=core_reset``, with requests offered in every cycle and an access in the first cycle after the reset
+     - Not yet run
+   * - R6
+     - An AXI strobe that crossed on a one-core-cycle path was seen in two core cycles, so a code write could act twice.
+       An AXI write between the sequencer's read and its write of the same code was overwritten. An AXI trim write and a
+       sequencer trim write could fall in one cycle.
+     - Minor
+     - The core acts on a request once, in the core cycle after an ``axi_clk`` edge, with the phase taken from a toggle
+       flop. The sequencer adds its correction in the cycle in which it writes the code. An AXI trim write takes the port,
+       and the sequencer stalls for that cycle.
+     - ``+test=collide``
+     - Not yet run
+   * - R7
+     - A 64-bit sum was read as two bank accesses, and a drain, which has priority, could fall between them. The low word
+       of -3 from one window then met the high word of +2 from the next, and the pair read as 4,294,967,293.
+     - Minor
+     - One bank access reads the whole word at the low-word read, and the high half is held for the next read.
+     - ``+test=torn``
+     - Not yet run
+   * - R8
+     - A core reset set every code register to 0 while the ADC kept its old trims. The next update then stepped a trim by
+       the whole difference.
+     - Minor
+     - When a core reset ends, all 192 codes are written once on the trim port. ``CMD.REFRESH`` requests the same.
+     - ``+test=core_reset``
+     - Not yet run
+   * - R9
+     - A bank read can wait behind a drain and a walk in the core-side arbiter, which an AXI reset alone did not clear.
+       The first read after that reset could receive the data of a read from before it.
+     - Minor
+     - The AXI reset also clears the core-side request and return state of the AXI path.
+     - ``+test=axi_reset``, with a read waiting behind a drain and a read in the first cycle after the reset
+     - Not yet run
+   * - R10
+     - The west strip, the tile array and the east region added up to 410 um (20 + 290 + 100) against an outline of about
+       430 um.
+     - Minor
+     - The east region is 120 um wide, and the outline is derived from the regions in the Specification chapter.
+     - Floorplan check script, and the global-route congestion map of the first placed top run
+     - Planned, not yet run
+   * - R11
+     - Two capture pairs one above the other need 172 um against an outline height of about 171 um. Side by side,
+       their band overlaps the east end of the spine.
+     - Minor
+     - The pairs stand side by side in the north half of the east region, and the banks and logic in the south half.
+       The spine's nets continue through the free part of the band and on M5 to M7 over the macros.
+     - Floorplan check script, and the global-route congestion map of the first placed top run
+     - Planned, not yet run
+   * - R12
+     - The macros' views are typical only. With the 10% derate their clock to output is 240 ps, where the kit's flops
+       suggest about 316 ps at SS. Their 50 ps hold time leaves 23 to 34 ps to pad at FF on each of the 774 macro inputs.
+     - Minor
+     - Paths from macro outputs keep 80 ps of setup slack beyond sign-off's, and figures on these views are marked as
+       estimates. Room for about 800 hold buffers is kept next to the macros.
+     - Timing report of the macro paths in the placed top run, and the hold repair count of the first routed top run
+     - Planned, not yet run

@@ -1,0 +1,728 @@
+Specification
+=============
+
+Briarwood-ADCCAL is the background calibration engine of one receive lane of a USB4 v2 retimer. The lane's ADC has 64
+time-interleaved slices. The block watches the ADC's samples and the equalizer's PAM3 decisions, accumulates statistics of
+every slice over windows of beats, and trims each slice's offset, gain and sampling skew through a trim write port while
+traffic runs. Each of the retimer's four receive lanes has its own copy.
+
+The block is built in ASAP7 for a core clock of 1.125 GHz at two levels. Eight copies of the hardened statistics tile
+``adccal_tile`` hold the accumulators. The top ``adccal`` holds the rest of the logic and all seven SRAM macros. What is
+seen at the ports and registers is given in the Interface chapter and is not repeated here.
+
+Data flow
+---------
+
+A beat is one cycle of ADC output: 64 consecutive samples of 8 bits and their 64 PAM3 decisions of 2 bits, 640 bits in
+all, aligned by the receive DSP. The block accepts a beat in every core cycle without back-pressure. The ADC delivers
+about 0.36 beats per core cycle on average, so every sample is used.
+
+A beat enters on the west edge and is registered next to the pins by the ingress feeder. The feeder holds beat n until
+beat n+1 is accepted, because the products of the highest slices use samples and decisions of the next beat. It then sends
+beat n east along the spine to all eight tiles, with the parts of beats n-1 and n+1 that the edge slices use. Each tile
+accumulates the statistics of its eight slices. When a window closes, every tile copies its sums into snapshot registers
+in the same cycle in which its accumulators restart. The drain controller then reads the snapshots through each tile's
+drain port into the filling half of the result banks. When the drain ends the halves swap, the LMS sequencer walks the new
+window's sums, and changed trim codes leave on the east edge. The capture buffer records raw samples taken from the east
+end of the spine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 28 12 20
+
+   * - Function
+     - Module
+     - Level
+     - Placed in
+   * - Ingress registers, beat hold, window counter
+     - ``adccal_feeder``
+     - top
+     - west strip
+   * - Beat distribution
+     - spine stages of the top
+     - top
+     - spine
+   * - Products, accumulators, snapshots, drain multiplexer
+     - ``adccal_tile``
+     - tile
+     - tile array
+   * - Drain and result banks
+     - ``adccal_drain``, ``adccal_result_bank``
+     - top
+     - east region
+   * - LMS sequencer, trim code registers, trim port
+     - ``adccal_lms``
+     - top
+     - east region
+   * - Capture buffer
+     - ``adccal_capture``
+     - top
+     - east region
+   * - AXI4-Lite slave, registers, interrupt
+     - ``adccal_axi``, ``adccal_regs``
+     - top
+     - east region
+   * - Pass-through bus, two stages
+     - ``adccal_pass``
+     - top
+     - spine
+
+SRAMs, clock gates and synchronizers are instantiated only through the wrappers ``adccal_sram_256x64``,
+``adccal_sram_256x128``, ``adccal_clock_gate`` and ``adccal_sync``.
+
+Samples are in ADC steps (LSB). Decisions take the values +1, 0 and -1. S0 is therefore in LSB, S1 and S2 are in LSB
+weighted by decisions, and the lag sums are in LSB squared. Trim codes are two's complement steps of the ADC's trim DACs,
+7 bits for offset and 6 bits for gain and skew.
+
+Statistics
+----------
+
+For slice s of a beat, with sample x[s] and decision d[s], the tiles sum over a window the sample (S0), the sample times
+its decision (S1), the sample times the difference of the next and the previous decisions (S2), and the sample times the
+samples one to L slices later (S3 to S(2+L)). Indices past slice 63 continue into the next beat, and index -1 is slice 63
+of the previous beat. The term ranges and stored widths are in the Interface chapter.
+
+**Offset.** A scrambled PAM3 line signal has close to zero mean over a window of thousands of beats, so the mean of a
+slice's samples is the slice's offset, and S0 divided by 2\ :sup:`W` estimates it in LSB. The offset loop drives S0 of
+every slice, slice 0 included, toward zero. This is the comparison against zero that *An 11b 800MS/s Time-Interleaved ADC
+with Digital Background Calibration* uses for a DC-free input (its calibration sub-block, Figure 25.7.3). Measuring each
+slice against one reference slice, as in *A 1.62GS/s Time-Interleaved SAR ADC with Digital Background Mismatch Calibration
+Achieving Interleaving Spurs Below 70dBFS* (section Digital mismatch calibration, offset mismatch calibration principle),
+would match the slices to one another but leave their common offset in place.
+
+**Gain.** Where the decision is correct, x[s] d[s] is the magnitude of the sample on a +1 or -1 symbol and zero on a 0
+symbol. Its mean is the slice's gain times the mean symbol amplitude, which is the same for all slices, so S1[s] measures
+the gain of slice s and S1[0] - S1[s] its gain error against slice 0. This is the decision-directed form of the estimate
+from summed absolute values in the 1.62 GS/s paper (section Digital mismatch calibration, gain mismatch calibration
+principle), with the decision in place of the sign. An offset adds nothing to S1, because the decisions average to zero.
+
+**Skew.** A slice that samples late by a time Δt sees an error of Δt times the slope of the signal (1.62 GS/s paper,
+section Digital mismatch calibration, skew mismatch error model). The difference d[s+1] - d[s-1] follows the slope of the
+signal around sample s. For a symmetric pulse a sample correlates equally with the symbols before and after it, so the
+signal itself contributes nothing to S2, and what remains is proportional to Δt (same section, signal and derivative
+orthogonality). A part common to all slices, from an asymmetric channel for example, cancels in S2[0] - S2[s].
+
+**Lag sums.** S3 to S(2+L) are the autocorrelation of the samples at lags 1 to L, slice by slice. For a stationary signal
+they are equal across slices, so a slice whose lag sums differ has a timing or bandwidth error. The LMS sequencer does not
+use them. Firmware reads them over AXI.
+
+One sequencer serves all 64 slices in turn, as the single time-shared loop of *Adaptive Digital Background Gain Mismatch
+Calibration for Multi-lane High-speed Serial Links* (Section III) serves all lanes. Its update with a step of 2\ :sup:`-k`
+is the LMS update of that paper's Section II (equation 5).
+
+Windows
+-------
+
+A window is 2\ :sup:`W` calibrating beats, with W from 10 to 24. At full rate it lasts 2\ :sup:`W` core cycles, which is
+0.91 us at W = 10 and 14.9 ms at W = 24. At the ADC's average rate it lasts about 2.8 times as long.
+
+W, the three loop shifts and the three loop enables are copied when a window opens and travel with that window to its
+walk, so a window's sums are always walked with the settings under which they were accumulated. Because beat n is
+processed only when beat n+1 arrives, the last beat of a window is processed, and the window closes, when the next beat is
+accepted.
+
+The feeder marks the first beat of every window with ``beat_restart``. It adds ``beat_close`` only when the restart ends a
+full window. Only ``beat_close`` loads the snapshots and starts a drain, a walk and an interrupt, so a window opened after
+a reset or after calibration is enabled never drains the tiles' unknown or partial contents.
+
+The smallest window at full rate (1,024 cycles) must hold one drain and one walk, and both must end within 768 cycles. The
+drain takes 64(3+L) cycles, 320 at L = 2 and 384 at L = 3. The walk takes at most 208 cycles without AXI writes. Together
+they take 528 cycles at L = 2 and 592 at L = 3, plus the fixed pipeline delays.
+
+Statistics tile
+---------------
+
+Tile t serves slices 8t to 8t+7. Every input and output of the tile is registered next to its pin, so a path across the
+tile boundary runs from a top register to a tile register, or back, with no logic inside the tile. The tile has no reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Edge
+     - Tile pipeline
+   * - n
+     - The pin registers take ``beat_*``, ``drain_en`` and ``drain_sel``.
+   * - n+1
+     - Each slice registers its terms and its own copies of valid, restart and close. ``drain_sum`` is registered from the
+       selected snapshot.
+   * - n+2
+     - Each accumulator adds its term, or takes the term alone on a restart. On a close the snapshot takes the
+       accumulator's value from before this edge, which is the closed window's sum.
+
+Each accumulator holds its binary sum in every cycle and restarts in the same cycle as the window boundary, as
+``acc = restart ? term : acc + term``. The term is registered one stage earlier, so the loop is a 40-bit adder and a
+2-to-1 select between two registers. Every slice has its own registered copies of valid, restart and close next to its
+accumulators. Synthesis would join a tile's eight equal copies into one net of about 1,400 loads, so they carry a keep
+attribute and synthesis is told to keep equal registers.
+
+Each slice has two clock gates. One gates the accumulators with the slice's valid copy and the other gates the snapshots
+with its close copy. The term registers run on the ungated clock. The test enable of every gate is ``scan_en``.
+
+A tile holds these flip-flops:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Group
+     - Per slice
+     - Per tile, any L
+     - Per tile, L = 2
+   * - Valid, restart and close copies
+     - 3
+     - 24
+     - 24
+   * - Terms
+     - 27 + 16L
+     - 216 + 128L
+     - 472
+   * - Accumulators
+     - 99 + 40L
+     - 792 + 320L
+     - 1,432
+   * - Snapshots
+     - 99 + 40L
+     - 792 + 320L
+     - 1,432
+   * - Pin registers
+     -
+     - 94 + 8L
+     - 110
+   * - Drain output
+     -
+     - 40
+     - 40
+   * - Total
+     -
+     - 1,958 + 776L
+     - 3,510
+
+Feeder and spine
+----------------
+
+The feeder's pin registers stand within about 20 um of the ``obs_*`` pins. The feeder holds each beat until the next one
+is accepted, counts the beats of the open window, checks every accepted beat's decisions for the code 10 and keeps the
+beat and window counters. It copies W, the shifts and the loop enables when a window opens and passes the copies on when
+the window closes. It sends each beat east with ``beat_valid``, ``beat_restart`` and ``beat_close``.
+
+Each tile has its own two register stages of the beat, so that no stage drives more than one tile. The flags of these
+stages are cleared one cycle ahead of the core logic's reset, so ``beat_valid`` at the tile pins is low in every cycle in
+which the core logic is in reset. The paths of the spine have these register stages in the top:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - Path
+     - Bits, L = 2
+     - Stages
+   * - Beat, feeder to each tile
+     - 104 a tile
+     - Two for each tile
+   * - Samples, tiles to the capture macros
+     - 512
+     - The tiles' stage-2 registers, then the capture buffer's two sample registers
+   * - Drain select and enable, drain to each tile
+     - 7 a tile
+     - Two for each tile
+   * - Drain return, each tile to the drain
+     - 40 a tile
+     - Two for each tile, then the OR of the eight tiles and one merge register
+   * - Settings, register block to feeder
+     - 27
+     - Two
+   * - Window close, its copies and the counters, feeder to drain and registers
+     - 125
+     - One
+   * - Pass-through
+     - 257
+     - Stage 1 and stage 2, both in the spine below the ``pass_in`` pins
+
+With these stages no hop needs more than about 150 um of wire, even from the feeder to the far end of column 3, about 290
+um away. A tile's ``drain_sum`` is zero unless its ``drain_en`` is set, so the drain return is the OR of all eight tiles.
+The request and the return of every tile pass the same number of stages, so the reads of two tiles never meet at the OR.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 12 30 22
+
+   * - Instances
+     - Macro
+     - Size (um)
+     - Contents and address
+     - Users
+   * - ``u_bank0`` to ``u_bank2``
+     - ``fakeram_256x64``
+     - 16.72 by 42.00
+     - Bank b holds sums 2b and 2b+1. The address is {half, sum index bit 0, slice}.
+     - The drain writes. The LMS sequencer and AXI read.
+   * - ``u_capture0`` to ``u_capture3``
+     - ``fakeram_256x128``
+     - 16.72 by 84.00
+     - Macro k holds slices 16k to 16k+15, slice 16k+i in bits 8i+7 to 8i. The address is the capture entry 0 to 255.
+     - The capture buffer writes. AXI reads.
+
+Each sum takes one 64-bit word, sign-extended from 40 bits. At L = 2 bank 2 holds S4 alone. Every macro is single-port, so
+it takes one access per cycle. On the banks the drain has priority over the LMS sequencer, which has priority over AXI. On
+the capture macros a capture write has priority over an AXI read.
+
+Read data of every macro is registered in the cycle after a read, and only then, before any logic uses it. The kit's
+Verilog models of these macros OR each write into the stored word and make read data unknown after a cycle without chip
+enable. Every simulation therefore binds the project's own model of each macro, in which a write replaces the word.
+
+The macros' Liberty views are typical only, and sign-off times them with a 10% derate in place of 5%. Their typical clock
+to output of 218 ps becomes 240 ps with the derate, while the kit's own flops slow by about 1.45 times from typical to SS,
+which suggests about 316 ps. Paths from macro outputs therefore keep 80 ps of setup slack beyond sign-off's, and figures
+that rest on these views are estimates.
+
+LMS sequencer
+-------------
+
+After each swap the sequencer reads S1[0] and S2[0] as references and walks slices 0 to 63. For each slice it reads S0[s]
+and S1[s] from bank 0 and S2[s] from bank 1. It uses each sum at its stored width and forms every error in 35 bits. Slice
+0's gain and skew errors are zero by construction, so its gain and skew codes change only by AXI writes.
+
+Each correction is (e + 2\ :sup:`k-1`) >>> k for a shift k of 1 to 47, and e for k = 0. The error is shifted by k-1 and
+rounded on the last shift, so no adder as wide as k is needed. The correction is then clamped to -128 to 127 before it is
+added to the code. This gives exactly the saturated result with an 8-bit adder, because a correction beyond that range
+saturates every code with or without the clamp.
+
+The 192 codes are held in registers, 1,216 flip-flops in all. Each update starts from the code's value in the cycle of its
+write, with any earlier code write bypassed into it, so an AXI write made earlier in the walk is kept and corrected. The
+trim port outputs are registered. How the sequencer shares the port with AXI writes and refreshes is given in the
+Interface chapter.
+
+Capture buffer and AXI path
+---------------------------
+
+The capture buffer takes the 512 sample bits from the tiles' stage-2 registers through two sample registers of its own and
+writes the four macros in the same cycle, at the entry of the beat. A capture is started and read as the Interface chapter
+gives.
+
+The AXI slave ``adccal_axi`` runs on ``axi_clk``. The registers ``adccal_regs``, the banks and the capture macros are in
+the core domain. Requests cross to the core and results return as single core-cycle paths without synchronizers. The core
+acts on a request exactly once, in the core cycle that follows an ``axi_clk`` edge, and learns that phase from a toggle
+flop in the AXI domain. The slave's outputs, ``irq`` included, come from ``axi_clk`` flops, and its inputs end at flops of
+the slave.
+
+Clocks, resets and modes
+------------------------
+
+``clk`` is the core clock at 1.125 GHz (888.8 ps). ``axi_clk`` is ``clk`` divided by two outside the block, and the two
+are edge-aligned at the pins. The constraints define ``axi_clk`` as a generated clock of ``clk`` at its own pin, so every
+crossing is timed as a path of one core cycle. Inside the block the AXI tree is balanced against the core tree at the east
+region's registers.
+
+The top's tree must reach each tile's clock pin earlier than the top's own registers by the tile's internal insertion
+delay, which the tile's Liberty view gives. A mismatch shows only in flat timing across both levels, which a script of the
+project checks.
+
+Each reset pin is asynchronous to its clock. It passes a two-stage ``adccal_sync`` in its own domain and is then used as a
+synchronous reset, because no ASAP7 scan flop has an asynchronous reset. The AXI slave sees the synchronized core reset
+two core cycles before the core logic does, so that it can hold its ready outputs low before the core logic enters reset.
+The tiles and the pass-through stages have no reset. The minimum reset length in the Interface chapter covers the
+synchronizer, the feeder, the spine stages and the tile's pin and control registers, so no valid, restart or close from
+before a reset is still in flight when the core logic leaves it. The clocks must run during reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Mode
+     - ``scan_en``
+     - Clocks
+   * - ``func``
+     - 0
+     - ``clk`` at 888.8 ps and ``axi_clk`` at 1,777.6 ps. Scan capture also runs in this mode.
+   * - ``shift``
+     - 1, also the clock gates' test enable
+     - Both clock pins carry the scan clock at 100 MHz (10 ns).
+
+Every flip-flop is on a scan chain. A tile has six chains, and the top has eight of its own. The 48 tile chains reach the
+top's pins separately, with only buffers of the top between a tile's scan port and the pin. Bits 0 to 7 of ``scan_in`` and
+``scan_out`` are the top's chains, and bit 8+6t+c is chain c of tile t. The chains of one level are balanced, so their
+lengths differ by at most one flop. At L = 2 a tile chain is about 585 flops long. A chain that passes between the two
+clock domains does so through a lockup latch, and no chain ends on the first stage of a synchronizer. Every clock gate is
+an ``adccal_clock_gate`` whose test enable is ``scan_en``, so shift reaches every gated flop.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Item
+     - Budget
+   * - Core period
+     - 888.8 ps at SS, 0.63 V, 100 C. Hold is also met at FF.
+   * - Clock uncertainty
+     - 27 ps for setup and 8 ps for hold, on both clocks and in both modes.
+   * - On-chip variation
+     - 5% early and late on cells and nets, and 10% on the macros.
+   * - Accumulator loop
+     - One cycle. The term is registered one stage earlier.
+   * - Spine
+     - At most about 150 um of wire for each register stage.
+   * - Tile boundary
+     - 620 ps for the top's register and wire, which leaves 241.8 ps for the tile's pin to its pin register.
+   * - AXI to core and back
+     - One core cycle, 888.8 ps, with no synchronizer.
+   * - Pass-through
+     - One cycle from the north pin to stage 1, from stage 1 to stage 2 and from stage 2 to the south pin.
+   * - Macro outputs
+     - 80 ps of setup slack beyond sign-off's.
+   * - Macro inputs
+     - About 30 ps of hold padding at FF on each of the 774 inputs.
+   * - Reset pins
+     - Wire to the first synchronizer stage within one core cycle.
+
+Port delays are written against the mean clock arrival at the port registers. The port budgets give the delay outside the
+block. The inside share is what is left of the period after the outside delay and the setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 14 16 16 18
+
+   * - Ports
+     - Clock
+     - Outside (ps)
+     - Inside (ps)
+     - Mode
+   * - ``obs_valid``, ``obs_sample``, ``obs_decision`` in
+     - ``clk``
+     - 355
+     - 506.8
+     - ``func``
+   * - ``pass_in`` in
+     - ``clk``
+     - 445
+     - 416.8
+     - ``func``
+   * - ``pass_out`` out
+     - ``clk``
+     - 445
+     - 416.8
+     - ``func``
+   * - ``trim_*`` out
+     - ``clk``
+     - 445
+     - 416.8
+     - ``func``
+   * - ``s_axi_*`` in and out
+     - ``axi_clk``
+     - 890
+     - 860.6
+     - ``func``
+   * - ``irq`` out
+     - ``axi_clk``
+     - 890
+     - 860.6
+     - ``func``
+
+Every port is driven by a ``BUFx2_ASAP7_75t_R`` and loaded with 4 fF in every mode.
+
+The one-cycle accumulator loop is the design's hardest timing. It spans 64(3+L) accumulators and 11,456 accumulator bits
+at L = 2, under the SLVT limit below. A script lists, from the signed-off top, the worst feedback path of every
+accumulator with its slack at SS and the Vt mix of its cells. The loop report passes when it lists every accumulator and
+no slack is negative.
+
+Power and IR drop
+-----------------
+
+The static drop on each rail may be at most 3% of the supply, because the rail is shared with the ADC's digital logic. The
+drops of the two levels add along the path from a bump to a tile's cell, so the limit is shared. A tile may drop at most
+1% from its M6 pins to its cells, and the top at most 2% from its M9 feed points to its own cells and the tiles' pins. The
+tile takes the smaller share because its grid is short and fed from above over its whole area, while the top carries the
+whole block's current sideways to feed points 50 um apart.
+
+Tiles strap their rows on M5 and M6 and have their supply pins on M6. The top's grid is a mesh on M8 and M9 over the whole
+outline. It joins the tiles' M6 pins, and M5 and M6 straps over the top's own rows and over the macros. A macro's supply
+pins are M4 stripes across its full width at a 0.768 um pitch, so M5 straps over the macro reach every stripe. The top is
+fed at points on M9 on a 50 um bump grid, as the Integration chapter states, and not over the whole length of its straps.
+
+For the drop analysis each 256x128 macro draws 4 mW and each 256x64 macro 2.5 mW, 23.5 mW in all. Of that, 16 mW falls in
+the capture band of 89 by 88 um, which is the densest part of the block. The power of the logic comes from the sustained
+workload simulation on the final netlist.
+
+Vt mix
+------
+
+LVT and RVT cells may be used freely. SLVT cells may be at most 35% of the cells in each tile and, separately, of the
+top's own cells, to stay within the retimer's leakage budget. The share is counted on placed cell instances of the level,
+with taps and fillers left out. The accumulator loops need SLVT most, and the loop report shows the mix of each.
+
+Floorplan
+---------
+
+The tiles stand in two rows of four with a horizontal spine of top logic between them. The south row is placed R0 and the
+north row MX, so every tile's pins face the spine. Column j, counted from the west, holds tile 2j in the south row and
+tile 2j+1 in the north row, so it serves slices 16j to 16j+15, the same slices as capture macro j. The west strip holds
+the observation pins and the feeder. The east region holds the seven macros, the drain, LMS, capture and AXI logic, and
+the east pins.
+
+::
+
+          north edge: pass_in on M7 over the array
+     +-------+-----------------------------------+---------------------+------+
+     |       | tile 1 | tile 3 | tile 5 | tile 7 |    capture pairs    | free |
+     | west  |-----------------------------------|                     |      |
+     | strip |               spine               +---------------------+      |
+     |       |-----------------------------------|         logic              |
+     |       | tile 0 | tile 2 | tile 4 | tile 6 |  banks   |      logic      |
+     +-------+-----------------------------------+----------+-----------------+
+          south edge: pass_out on M7, clk and rst_n in the middle channel, scan
+
+The sizes below start from the planning estimate of 24,000 cells for a tile at L = 2 and 17,000 cells of the top's own.
+They are recomputed by the same steps from the first synthesized cell counts. Every edge is snapped to the site grid of
+0.054 by 0.27 um.
+
+Tile
+~~~~
+
+The planning figure for cell area is 0.1125 um\ :sup:`2` a cell, so a tile of 24,000 cells has 2,700 um\ :sup:`2` of
+cells. The flip-flop count above supports it. About 3,510 scan flops of 0.3645 um\ :sup:`2` (SDFHx1, 1.35 by 0.27 um) and
+20,490 other cells of about 0.07 um\ :sup:`2` (five sites) come to 2,714 um\ :sup:`2`.
+
+At 60% utilization the core needs 2,700 / 0.6 = 4,500 um\ :sup:`2`, a square of 67.08 um. Its width is rounded up to whole
+sites (1,243 sites, 67.12 um) and its height to pairs of rows (250 rows, 67.50 um), so that the MX copies in the north row
+keep their rails in step with the south row. With a core margin of 0.54 um on each side the tile is 68.20 um wide and
+68.58 um tall. It starts at 2,700 / (67.12 x 67.50) = 59.6%.
+
+The tile's 164 signal pins at L = 2 are on M5 along its whole spine-facing edge, on tracks clear of the M5 straps, about
+one pin in every eight M5 tracks. The slices run west to east in sample order, the shared controls and the clock sit in
+the middle, and the drain port is at the east end, towards the drain. Each scan chain starts and ends within its own sixth
+of the edge.
+
+Tile array
+~~~~~~~~~~
+
+Tiles in a row are separated by plain channels that hold no cells and may be at most 12 um wide. The channels are 6 um, so
+the array is 4 x 68.20 + 3 x 6 = 290.81 um wide and 2 x 68.58 = 137.16 um tall. The columns start at x = 20, 94.20, 168.40
+and 242.61 um, and the middle channel is centred at x = 165.40 um.
+
+A 6 um channel lies in the middle of the allowed range. The array's width therefore holds for any tile from 63.70 um
+(channels of 12 um) to 71.20 um (channels of 2 um) wide.
+
+Spine
+~~~~~
+
+Tiles block M1 to M6, and M7 is vertical, so no top net can cross a tile from west to east. Every east-west net of the top
+therefore runs in the spine or the end regions, and the spine is sized by its horizontal wiring, not by its cells. The
+flip-flops of its stages, about 2,400 or 880 um\ :sup:`2` as scan flops, fill under 10% of it.
+
+The horizontal layers are M2 (36 nm pitch), M4 (48 nm) and M6 (64 nm), which give 27.78 + 20.83 + 15.63 = 64.24 tracks per
+um of height. The busiest cuts are at the two ends of the spine. At the east end every tile's capture and drain nets leave
+for the east region:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 76 24
+
+   * - Nets crossing the east end
+     - Count
+   * - Capture samples from the stage-2 registers of all tiles
+     - 512
+   * - Drain returns of all tiles, ahead of their OR
+     - 320
+   * - Drain select and enable, one copy for each tile
+     - 56
+   * - Window close with its copies of W, shifts, enables, first beat and fresh flag
+     - 60
+   * - Beat and window counters and the bad-decision flag
+     - 65
+   * - Settings to the feeder
+     - 27
+   * - Capture strobe
+     - 1
+   * - Clock, reset, scan and other control (allowance)
+     - 20
+   * - Total
+     - 1,061
+
+At the west end the tiles' own copies of the beat, 8 x (24 + 8(8+L)) nets, take the place of the capture and drain nets.
+That gives 1,005 nets at L = 2 and 1,069 at L = 3, so the west end binds at L = 3.
+
+The long nets are planned at half of all horizontal tracks. The other half is left to the cells' M2 rails and pin access,
+the grid's M6 straps, vias and detours. Then 1,069 nets need 1,069 / (0.5 x 64.24) = 33.28 um, and rounded up to pairs of
+rows the spine is 33.48 um (124 rows). It has 930 M2, 697 M4 and 523 M6 tracks, 2,150 in all, of which the nets take 49.3%
+at L = 2 and 49.7% at L = 3. Congestion is judged on the global route before the outline is frozen.
+
+The outline's height is 137.16 + 33.48 = 170.64 um. The spine runs from y = 68.58 to y = 102.06 um.
+
+West strip
+~~~~~~~~~~
+
+The west strip is 20 um wide, so that every ingress register lies within about 20 um of its pin. The feeder's pin and hold
+registers (about 1,300 flip-flops, 470 um\ :sup:`2` as scan flops) use a small part of the strip's 3,413 um\ :sup:`2`, so
+its width is set by the distance and not by area.
+
+East region and outline
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline is to be about 2.5:1, with the long side east-west. At a height of 170.64 um that is 426.6 um, of which the
+west strip and the array take 310.81 um, leaving 115.8 um. The east region is set at 120 um, where the macros fit with
+room for logic beside them. The outline is then 430.81 by 170.64 um, 73,510 um\ :sup:`2`, at 2.52:1. The east region runs
+from x = 310.81 um to the east edge.
+
+A 256x128 macro has all its signal pins on M4 along one long edge (west in R0) at a 0.288 um pitch, and obstructions on M1
+to M4 only. A capture pair is two such macros whose pin edges face a shared channel, the west one MY and the east one R0.
+With 2 um halos a pair is 2 + 16.72 + 2 + 3.06 + 2 + 16.72 + 2 = 44.5 um wide and 84 + 4 = 88 um tall. Two pairs one above
+the other would need at least 172 um, more than the height, so the pairs stand side by side in the north half. The capture
+band is 89 by 88 um, from the array's east edge to x = 399.81 um and from y = 82.64 um to the north edge. The 31 um of the
+band east of the pairs is free for logic and nets.
+
+The three banks (256x64, 16.72 by 42 um) stand in a row 2 um above the south edge, under the capture columns. Bank 0 (MY)
+and bank 1 (R0) share a channel in line with the first capture channel, and bank 2 (MY) turns its pins east to the logic.
+The row is 65.22 um wide and 46 um tall with halos. The drain, LMS, capture and AXI logic stands east of the banks (54.78
+by 82.64 um), above them (65.22 by 36.64 um) and in the free part of the capture band (31 by 88 um), about 9,600
+um\ :sup:`2` in all.
+
+The spine meets the capture band over its top 19.42 um. Nets of the spine below y = 82.64 um continue into the free logic
+above the banks. Those above it run on M5 to M7 over the first capture macro, which blocks only M1 to M4, or turn into the
+free part of the band.
+
+The top's 17,000 cells take about 1,900 um\ :sup:`2` at the planning figure. The west strip, the spine and the free parts
+of the east region offer about 23,000 um\ :sup:`2`, so even twice that cell area fills less than 20%. The top's regions
+are set by distance, wiring and macros, not by cell area.
+
+Macros
+~~~~~~
+
+Macros are placed R0 or MY only. Both keep every pin at the same height, so the two macros of a pair present their buses
+in the same order across the shared channel. Coordinates are the lower-left corners of the macros in um, before snapping.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 16 20 20
+
+   * - Instance
+     - Macro
+     - Orientation
+     - x
+     - y
+   * - ``u_capture0``
+     - ``fakeram_256x128``
+     - MY
+     - 312.81
+     - 84.64
+   * - ``u_capture1``
+     - ``fakeram_256x128``
+     - R0
+     - 336.59
+     - 84.64
+   * - ``u_capture2``
+     - ``fakeram_256x128``
+     - MY
+     - 357.31
+     - 84.64
+   * - ``u_capture3``
+     - ``fakeram_256x128``
+     - R0
+     - 381.09
+     - 84.64
+   * - ``u_bank0``
+     - ``fakeram_256x64``
+     - MY
+     - 312.81
+     - 2.00
+   * - ``u_bank1``
+     - ``fakeram_256x64``
+     - R0
+     - 336.59
+     - 2.00
+   * - ``u_bank2``
+     - ``fakeram_256x64``
+     - MY
+     - 357.31
+     - 2.00
+
+Hold buffers
+~~~~~~~~~~~~
+
+The 774 macro inputs (74 on each bank and 138 on each capture macro, clocks aside) each need about 30 ps of hold padding
+at FF, about one buffer. Room for about 800 buffers (0.073 um\ :sup:`2` each, 58 um\ :sup:`2` in all) is kept next to the
+pin edges, 552 in the two capture channels and 222 in the bank channel and east of bank 2.
+
+Each capture channel has 3.06 um between halos over 84 um, 154 um\ :sup:`2` at 60%. Its pair's 256 read registers take 93
+um\ :sup:`2` and the hold buffers of its 276 inputs take 20 um\ :sup:`2`, which leaves room for about two more buffers on
+each input. Nets leave the channel on M5 and M7 over the macros.
+
+Layers
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 30 24
+
+   * - Level
+     - Signals
+     - Power
+     - Pins
+   * - ``adccal_tile``
+     - M2 to M6, clock on M4 to M6
+     - Straps on M5 and M6, supply pins on M6
+     - M5, spine-facing edge
+   * - ``adccal``
+     - M2 to M7. Only M7 crosses a tile.
+     - Mesh on M8 and M9. Straps on M5 and M6 over the top's rows and the macros.
+     - M4 and M6 on the west and east edges, M5 and M7 on the north and south edges
+   * - Macros
+     - Obstruct M1 to M4
+     - Supply stripes on M4
+     - M4, one long edge
+
+Pins
+~~~~
+
+The top has 1,403 signal pins. Their edges, layers and positions are listed in the Integration chapter. Each edge has
+ample room:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 74
+
+   * - Edge
+     - Pins
+     - Room
+   * - West
+     - 641
+     - Alternately on M4 and M6 along the whole 170.64 um edge, one pin in every 11 M4 tracks (169.5 um) and in every 8
+       M6 tracks (163.8 um).
+   * - North
+     - 257
+     - On M7, one pin in every 16 tracks (1.024 um), 263 um centred over the array.
+   * - South
+     - 372
+     - ``pass_out`` is on M7 below the ``pass_in`` pins. ``clk``, ``rst_n`` and ``scan_en`` are on M5 in the middle
+       channel. Each tile's twelve scan pins are on M7 below its column, between the ``pass_out`` pins, and the top's
+       sixteen chain pins are on M5 below the east region.
+   * - East
+     - 133
+     - On M4 and M6 within the south half, beside the AXI and LMS logic, about 1.6 pins per um.
+
+Summary
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Planned size
+   * - Tile
+     - 68.20 by 68.58 um, 59.6% utilization
+   * - Tile array
+     - 290.81 by 137.16 um, 6 um channels
+   * - Spine
+     - 290.81 by 33.48 um
+   * - West strip
+     - 20 by 170.64 um
+   * - East region
+     - 120 by 170.64 um, capture band 89 by 88 um
+   * - Outline
+     - 430.81 by 170.64 um, 73,510 um\ :sup:`2`, 2.52:1
