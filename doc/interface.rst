@@ -219,8 +219,9 @@ closed since the core reset.
 
 The first window after a core reset drains into half 0. Before the first swap the ``SUM`` region returns undefined data.
 
-Each sum occupies one 64-bit word, sign-extended. A read of the low word of a sum reads the whole word from the half that holds
-the newest drained window in one bank access, returns the low 32 bits and holds the high 32 bits. A read of any high word
+Each sum occupies one 64-bit word, sign-extended. A read of the low word of a sum reads the whole word in one bank access,
+returns the low 32 bits and holds the high 32 bits. The half is chosen when the request reaches the core side: it is the half
+that then holds the newest drained window, and a read that waits across a swap still returns the word of that window. A read of any high word
 returns the held high half of the last low-word read, with no bank access, so a sum read low word first is never torn across a
 swap. After a core or AXI reset the held half is 0.
 
