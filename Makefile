@@ -1,0 +1,102 @@
+include tools/tools.mk
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.PHONY: FORCE
+FORCE:
+
+LEVELS := adccal_tile adccal
+design_json.adccal_tile := designs/adccal_tile.json
+design_json.adccal := design.json
+early_out.adccal_tile := build/signoff_early_tile
+early_out.adccal := build/signoff_early_top
+views.adccal := build/adccal_tile/adccal_tile.lef
+
+rtl_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1) 2>/dev/null)
+
+# A stage runs again only when the hash of its inputs, or its command, changes. The stamp
+# file is written only then, so its date moves only then.
+define stamp
+	@mkdir -p $(@D)
+	@{ echo '$(strip $(2))'; sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "changed: $@"; fi
+endef
+
+common_scripts := flow/lib/kit.tcl flow/lib/open.tcl
+
+define level_rules
+$(1)_rtl = $$(call rtl_files,$$(design_json.$(1)))
+$(1)_setup := flow/$(1)/setup.tcl $(common_scripts) constraints/$(1).func.sdc
+
+# synthesis
+build/$(1)/1_synth.stamp: FORCE
+	$$(call stamp,$$($(1)_rtl) $$(design_json.$(1)) tools/synth.tcl $$($(1)_setup),$$(SYNTHESIS) $$(THREADS) $$(TOOL_VERSIONS))
+build/$(1)/1_synth.v: build/$(1)/1_synth.stamp
+	$$(SYNTHESIS) $(1) $$@ build/$(1)/synth $$(THREADS) $$($(1)_rtl) > build/$(1)/1_synth.log 2>&1 \
+		|| { tail -20 build/$(1)/1_synth.log; exit 1; }
+	@grep -h "FLOW-040" build/$(1)/1_synth.log || true
+
+# floorplan, grid, pins and scan swap
+build/$(1)/2_floorplan.stamp: build/$(1)/1_synth.v $$(views.$(1)) FORCE
+	$$(call stamp,$$< $$(views.$(1)) $$(views.$(1):.lef=_ss.lib) $$($(1)_setup) flow/lib/floorplan.tcl flow/$(1)/floorplan.tcl flow/lib/pins.tcl flow/lib/scan_swap.tcl,$$(LAYOUT) $$(TOOL_VERSIONS))
+build/$(1)/2_floorplan.odb: build/$(1)/2_floorplan.stamp
+	LEVEL=$(1) BUILD=build/$(1) $$(LAYOUT) build/$(1)/2_floorplan.log flow/lib/floorplan.tcl > /dev/null
+
+# placement and scan stitching
+build/$(1)/3_place.stamp: build/$(1)/2_floorplan.odb FORCE
+	$$(call stamp,$$< $$($(1)_setup) flow/lib/place.tcl flow/lib/scan_stitch.tcl,$$(LAYOUT) $$(TOOL_VERSIONS))
+build/$(1)/3_place.odb: build/$(1)/3_place.stamp
+	LEVEL=$(1) BUILD=build/$(1) $$(LAYOUT) build/$(1)/3_place.log flow/lib/place.tcl > /dev/null
+
+# clock tree
+build/$(1)/4_cts.stamp: build/$(1)/3_place.odb FORCE
+	$$(call stamp,$$< $$($(1)_setup) flow/lib/cts.tcl flow/$(1)/clock.tcl $$(LAYOUT_HOOKS)/clock_tree.tcl,$$(LAYOUT) $$(TOOL_VERSIONS))
+build/$(1)/4_cts.odb: build/$(1)/4_cts.stamp
+	LEVEL=$(1) BUILD=build/$(1) $$(LAYOUT) build/$(1)/4_cts.log flow/lib/cts.tcl > /dev/null
+
+# global route and repair
+build/$(1)/5_grt.stamp: build/$(1)/4_cts.odb FORCE
+	$$(call stamp,$$< $$($(1)_setup) flow/lib/route.tcl flow/$(1)/eco.tcl,$$(LAYOUT) $$(TOOL_VERSIONS))
+build/$(1)/5_grt.odb: build/$(1)/5_grt.stamp
+	LEVEL=$(1) BUILD=build/$(1) $$(LAYOUT) build/$(1)/5_grt.log flow/lib/route.tcl > /dev/null
+
+# pictures, drawn by OpenROAD from the DEF
+build/$(1)/picture.stamp: build/$(1)/5_grt.odb FORCE
+	$$(call stamp,build/$(1)/5_grt.def $$($(1)_setup) flow/lib/picture.tcl,openroad)
+build/$(1)/layout.png: build/$(1)/picture.stamp
+	LEVEL=$(1) BUILD=build/$(1) QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $$(THREADS) \
+		-log build/$(1)/picture.log flow/lib/picture.tcl > /dev/null
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-grt $(1)-picture $(1)-check $(1)-early
+$(1)-synth: build/$(1)/1_synth.v
+$(1)-floorplan: build/$(1)/2_floorplan.odb
+$(1)-place: build/$(1)/3_place.odb
+$(1)-cts: build/$(1)/4_cts.odb
+$(1)-grt: build/$(1)/5_grt.odb
+$(1)-picture: build/$(1)/layout.png
+
+# the project's own floorplan and scan check, on the placed design
+$(1)-check: build/$(1)/3_place.odb scripts/check_layout.tcl
+	LEVEL=$(1) BUILD=build/$(1) $$(LAYOUT) build/$(1)/check_layout.log scripts/check_layout.tcl
+
+# constraints and taps before routing
+$(1)-early: build/$(1)/3_place.odb
+	signoff run signoff/$(1).toml --early build/$(1)/3_place.def --out $$(early_out.$(1))
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+.PHONY: tile top clean-tile
+tile: adccal_tile-grt adccal_tile-picture adccal_tile-check
+top: adccal-floorplan
+
+clean-tile:
+	rm -rf build/adccal_tile
+
+# views of the tile for the top
+build/adccal_tile/abstract.stamp: build/adccal_tile/5_grt.odb FORCE
+	$(call stamp,$< $(adccal_tile_setup) flow/lib/abstract.tcl,$(LAYOUT) $(TOOL_VERSIONS))
+build/adccal_tile/adccal_tile.lef: build/adccal_tile/abstract.stamp
+	LEVEL=adccal_tile BUILD=build/adccal_tile $(LAYOUT) build/adccal_tile/abstract.log flow/lib/abstract.tcl > /dev/null
+.PHONY: adccal_tile-abstract
+adccal_tile-abstract: build/adccal_tile/adccal_tile.lef

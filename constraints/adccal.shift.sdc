@@ -1,0 +1,56 @@
+set_units -time ps -capacitance fF
+
+# scan clock on both clock pins
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name axi_clk -period 10000 [get_ports axi_clk]
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The macros have a typical view only, so they take 10% in place of 5%.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram_256x128}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram_256x128}]
+
+# scan_en is high while the chains shift
+set_case_analysis 1 [get_ports scan_en]
+
+# drive and load
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set axi [at_mean_arrival axi_clk]
+
+# scan ports
+# The tester keeps 4 ns of the 10 ns shift cycle on each side of the pins.
+set_input_delay {*}$core -max 4000 [get_ports {scan_in[*]}]
+set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core -max 4000 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+
+# functional ports at the shift clock
+set core_inputs [get_ports {obs_valid obs_sample[*] obs_decision[*] pass_in[*]}]
+set core_outputs [get_ports {pass_out[*] trim_strobe trim_slice[*] trim_kind[*] trim_code[*]}]
+set_input_delay {*}$core -max 4000 $core_inputs
+set_input_delay {*}$core -min 0 $core_inputs
+set_output_delay {*}$core -max 4000 $core_outputs
+set_output_delay {*}$core -min 0 $core_outputs
+
+set axi_inputs [get_ports -filter "direction == input" s_axi_*]
+set axi_outputs [concat [get_ports -filter "direction == output" s_axi_*] [get_ports irq]]
+set_input_delay {*}$axi -max 4000 $axi_inputs
+set_input_delay {*}$axi -min 0 $axi_inputs
+set_output_delay {*}$axi -max 4000 $axi_outputs
+set_output_delay {*}$axi -min 0 $axi_outputs
+
+# resets
+# rst_n and axi_rst_n are asynchronous and each passes a two-stage synchronizer, so only
+# the wire to the first stage is bounded, to one core cycle.
+set_max_delay 888.8 -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
+set_false_path -hold -from [get_ports {rst_n axi_rst_n}]

@@ -1,0 +1,36 @@
+set_units -time ps -capacitance fF
+
+# clk
+create_clock -name clk -period 888.8 [get_ports clk]
+set_clock_uncertainty -setup 27 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# scan_en is low in functional mode
+set_case_analysis 0 [get_ports scan_en]
+
+# drive and load
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# beat and drain ports
+# Every port meets a register at the pin, so the top keeps 620 ps of each cycle for its
+# register and the spine wire, and the tile keeps the rest for its pin-to-register hop.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set beat_inputs [get_ports {beat_valid beat_restart beat_close beat_sample[*] beat_decision[*] drain_en drain_sel[*]}]
+set_input_delay {*}$outside -max 620 $beat_inputs
+set_input_delay {*}$outside -min 0 $beat_inputs
+set_output_delay {*}$outside -max 620 [get_ports {drain_sum[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {drain_sum[*]}]
+
+# scan ports
+set_input_delay {*}$outside -max 620 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 620 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

@@ -1,0 +1,24 @@
+source flow/lib/open.tcl
+
+read_db $build/3_place.odb
+read_sdc $sdc_func
+source $kit_rc
+set_dont_use $kit_dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+source flow/$level/clock.tcl
+
+# port delays now count from the built tree
+set ::clock_tree_built 1
+read_sdc $sdc_func
+estimate_parasitics -placement
+report_stage 4_cts_built
+
+repair_timing -setup
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_clock_skew > $build/reports/4_cts.skew.rpt
+report_stage 4_cts
+save_stage 4_cts

@@ -1,0 +1,33 @@
+set level $env(LEVEL)
+set build $env(BUILD)
+
+source flow/lib/kit.tcl
+source flow/$level/setup.tcl
+
+read_lef $kit_tech_lef
+foreach lef [kit_cell_lefs $vts] { read_lef $lef }
+foreach macro $macros { read_lef [kit_macro_lef $macro] }
+foreach hard $hard_blocks { read_lef build/$hard/$hard.lef }
+foreach lib [kit_libs $vts SS] { read_liberty $lib }
+foreach macro $macros { read_liberty [kit_macro_lib $macro] }
+foreach hard $hard_blocks { read_liberty build/$hard/${hard}_ss.lib }
+
+proc save_stage {name} {
+    write_db $::build/$name.odb
+    write_def $::build/$name.def
+    write_verilog $::build/$name.v
+    write_sdc $::build/$name.sdc
+}
+
+proc report_stage {name} {
+    set out $::build/reports
+    file mkdir $out
+    report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $out/$name.setup.rpt
+    report_checks -path_delay min -group_path_count 5 > $out/$name.hold.rpt
+    report_wns > $out/$name.summary.rpt
+    report_tns >> $out/$name.summary.rpt
+    report_worst_slack -max >> $out/$name.summary.rpt
+    report_worst_slack -min >> $out/$name.summary.rpt
+    report_design_area >> $out/$name.summary.rpt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/$name.drv.rpt
+}

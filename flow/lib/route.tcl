@@ -1,0 +1,19 @@
+source flow/lib/open.tcl
+
+read_db $build/4_cts.odb
+set ::clock_tree_built 1
+read_sdc $sdc_func
+source $kit_rc
+set_dont_use $kit_dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers 0.25
+
+global_route -congestion_report_file $build/reports/5_grt.congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage 5_grt_first
+
+source flow/$level/eco.tcl
+
+estimate_parasitics -global_routing
+report_stage 5_grt
+save_stage 5_grt
