@@ -1,7 +1,7 @@
 package adccal_pkg;
 
   // lags of the sample product, 1 to 3
-  parameter int L = 2;
+  parameter int L = 3;
 
   localparam int SLICES = 64;
   localparam int TILES = 8;
