@@ -154,7 +154,7 @@ back-pressure. Accepted beats are numbered from 0 after each core reset, and ``B
 so far (modulo 2\ :sup:`32`).
 
 Each accepted beat is marked as calibrating if ``CTRL.CAL_EN`` is 1 when it is accepted. A change of ``CAL_EN`` applies to
-beats accepted from some edge between the write's handshake and its write response. ``WIN_INFO.FRESH`` and
+beats accepted from some edge between the write's handshake and the fourth core cycle after ``s_axi_bvalid`` rises. ``WIN_INFO.FRESH`` and
 ``WIN_FIRST_BEAT`` tell afterwards which beat opened a window.
 
 Slice s of beat n has sample x[s] and decision d[s]. Indices above 63 continue into beat n+1 (x[64+k] is x[k] of beat n+1),
@@ -400,6 +400,8 @@ Requests that meet
      - Read back at once; used from the next window that opens. The open window and any walk keep their copies.
    * - ``CAL_EN`` cleared in mid-window
      - The open window is abandoned; no drain, walk or interrupt follows for it.
+   * - ``CAL_EN`` cleared after the last beat of a full window
+     - The window closes when the next beat is accepted, calibrating or not, and is drained, walked and reported.
    * - ``CAL_EN`` cleared and set again during a drain or a walk
      - The closed window's drain, walk and interrupt complete unchanged. The next calibrating beat opens a fresh window.
    * - ``CMD.CAPTURE_START`` during a capture
