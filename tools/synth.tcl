@@ -13,6 +13,9 @@ read_liberty [kit_libs $vts SS]
 foreach macro $macros {
     read_liberty [kit_macro_lib $macro]
 }
+foreach hard $hard_blocks {
+    read_liberty build/$hard/${hard}_ss.lib
+}
 read_lef [concat $kit_tech_lef [kit_cell_lefs $vts]]
 set_dont_use $kit_synthesis_dont_use
 set_tie_cells -high [lrange $kit_tie_cells 0 1] -low [lrange $kit_tie_cells 2 3]
@@ -33,6 +36,9 @@ read_rtl {*}$read_options {*}$rtl_files
 link_design
 
 read_sdc -read_dir /opt/signoff $sdc_func
+foreach margin $sdc_margins {
+    read_sdc $margin
+}
 
 synthesize -effort $synthesis_effort -stages $report_dir/stages -removed $report_dir/removed.txt
 
