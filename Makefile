@@ -10,7 +10,7 @@ design_json.adccal_tile := designs/adccal_tile.json
 design_json.adccal := design.json
 early_out.adccal_tile := build/signoff_early_tile
 early_out.adccal := build/signoff_early_top
-views.adccal := build/adccal_tile/adccal_tile.lef
+views.adccal := build/adccal_tile/adccal_tile.lef build/adccal_tile/adccal_tile_ss.lib build/adccal_tile/adccal_tile_tt.lib build/adccal_tile/adccal_tile_ff.lib
 
 rtl_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1) 2>/dev/null)
 
@@ -22,15 +22,15 @@ define stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "changed: $@"; fi
 endef
 
-common_scripts := flow/lib/kit.tcl flow/lib/open.tcl
+common_scripts := flow/lib/kit.tcl flow/lib/query.tcl flow/lib/open.tcl
 
 define level_rules
 $(1)_rtl = $$(call rtl_files,$$(design_json.$(1)))
-$(1)_setup := flow/$(1)/setup.tcl $(common_scripts) constraints/$(1).func.sdc
+$(1)_setup := flow/$(1)/setup.tcl $(common_scripts) constraints/$(1).func.sdc $(wildcard constraints/$(1).margins.sdc)
 
-# synthesis
-build/$(1)/1_synth.stamp: FORCE
-	$$(call stamp,$$($(1)_rtl) $$(design_json.$(1)) tools/synth.tcl $$($(1)_setup),$$(SYNTHESIS) $$(THREADS) $$(TOOL_VERSIONS))
+# synthesis, with hardened blocks as boxes timed by their views
+build/$(1)/1_synth.stamp: $$(views.$(1)) FORCE
+	$$(call stamp,$$($(1)_rtl) $$(design_json.$(1)) $$(views.$(1)) tools/synth.tcl $$($(1)_setup),$$(SYNTHESIS) $$(THREADS) $$(TOOL_VERSIONS))
 build/$(1)/1_synth.v: build/$(1)/1_synth.stamp
 	$$(SYNTHESIS) $(1) $$@ build/$(1)/synth $$(THREADS) $$($(1)_rtl) > build/$(1)/1_synth.log 2>&1 \
 		|| { tail -20 build/$(1)/1_synth.log; exit 1; }
@@ -38,7 +38,7 @@ build/$(1)/1_synth.v: build/$(1)/1_synth.stamp
 
 # floorplan, grid, pins and scan swap
 build/$(1)/2_floorplan.stamp: build/$(1)/1_synth.v $$(views.$(1)) FORCE
-	$$(call stamp,$$< $$(views.$(1)) $$(views.$(1):.lef=_ss.lib) $$($(1)_setup) flow/lib/floorplan.tcl flow/$(1)/floorplan.tcl flow/lib/pins.tcl flow/lib/scan_swap.tcl,$$(LAYOUT) $$(TOOL_VERSIONS))
+	$$(call stamp,$$< $$(views.$(1)) $$($(1)_setup) flow/lib/floorplan.tcl flow/$(1)/floorplan.tcl flow/lib/pins.tcl flow/lib/scan_swap.tcl,$$(LAYOUT) $$(TOOL_VERSIONS))
 build/$(1)/2_floorplan.odb: build/$(1)/2_floorplan.stamp
 	LEVEL=$(1) BUILD=build/$(1) $$(LAYOUT) build/$(1)/2_floorplan.log flow/lib/floorplan.tcl > /dev/null
 
@@ -86,17 +86,31 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
+# The gate that CI runs on every landing: the tile through placement, stopped by an
+# unconstrained endpoint, a name in the constraints that matches nothing, an illegal macro
+# or a supply pin off the grid.
+.PHONY: ci-place
+ci-place: build/adccal_tile/3_place.odb flow/lib/check_place.tcl
+	LEVEL=adccal_tile BUILD=build/adccal_tile $(LAYOUT) build/adccal_tile/check_place.log flow/lib/check_place.tcl
+
 .PHONY: tile top clean-tile
-tile: adccal_tile-grt adccal_tile-picture adccal_tile-check
-top: adccal-floorplan
+tile: adccal_tile-grt adccal_tile-picture adccal_tile-check adccal_tile-abstract
+top: adccal-grt adccal-picture adccal-check
 
 clean-tile:
 	rm -rf build/adccal_tile
 
-# views of the tile for the top
+# views of the tile for the top, each corner's timing in a session of its own
 build/adccal_tile/abstract.stamp: build/adccal_tile/5_grt.odb FORCE
 	$(call stamp,$< $(adccal_tile_setup) flow/lib/abstract.tcl,$(LAYOUT) $(TOOL_VERSIONS))
-build/adccal_tile/adccal_tile.lef: build/adccal_tile/abstract.stamp
-	LEVEL=adccal_tile BUILD=build/adccal_tile $(LAYOUT) build/adccal_tile/abstract.log flow/lib/abstract.tcl > /dev/null
+build/adccal_tile/adccal_tile.lef build/adccal_tile/adccal_tile_ss.lib &: build/adccal_tile/abstract.stamp
+	CORNER=SS LEVEL=adccal_tile BUILD=build/adccal_tile $(LAYOUT) build/adccal_tile/abstract_ss.log flow/lib/abstract.tcl > /dev/null
+build/adccal_tile/adccal_tile_tt.lib: build/adccal_tile/adccal_tile_ss.lib
+	CORNER=TT LEVEL=adccal_tile BUILD=build/adccal_tile $(LAYOUT) build/adccal_tile/abstract_tt.log flow/lib/abstract.tcl > /dev/null
+build/adccal_tile/adccal_tile_ff.lib: build/adccal_tile/adccal_tile_tt.lib
+	CORNER=FF LEVEL=adccal_tile BUILD=build/adccal_tile $(LAYOUT) build/adccal_tile/abstract_ff.log flow/lib/abstract.tcl > /dev/null
 .PHONY: adccal_tile-abstract
-adccal_tile-abstract: build/adccal_tile/adccal_tile.lef
+adccal_tile-abstract: $(views.adccal)
+
+# continuous integration and equivalence
+-include ci.mk

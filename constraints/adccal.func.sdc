@@ -63,7 +63,10 @@ set_max_delay 888.8 -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
 set_false_path -hold -from [get_ports {rst_n axi_rst_n}]
 
 # scan ports
-set_input_delay {*}$core -max 445 [get_ports {scan_in[*]}]
+# The chains do not shift in this mode, so the scan pins carry nothing that the chip waits
+# for within a core cycle. They keep a short outside delay so that every path stays timed,
+# and leave the rest of the cycle to the wire over the tile rows.
+set_input_delay {*}$core -max 200 [get_ports {scan_in[*]}]
 set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core -max 445 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -max 200 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]

@@ -3,12 +3,15 @@ set level $env(LEVEL)
 set def [expr {[info exists env(DEF)] ? $env(DEF) : "build/$level/3_place.def"}]
 
 source flow/lib/kit.tcl
+source flow/lib/query.tcl
 source flow/$level/setup.tcl
 
 read_lef $kit_tech_lef
 foreach lef [kit_cell_lefs $vts] { read_lef $lef }
 foreach macro $macros { read_lef [kit_macro_lef $macro] }
-foreach hard $hard_blocks { read_lef build/$hard/$hard.lef }
+foreach hard $hard_blocks {
+    if {[file exists build/$hard/$hard.lef]} { read_lef build/$hard/$hard.lef }
+}
 read_def $def
 
 set block [ord::get_db_block]
@@ -27,6 +30,21 @@ proc verdict {ok item text} {
 
 proc um {value} { expr {double($value) / $::dbu} }
 
+proc listed {items} {
+    if {![llength $items]} { return "" }
+    return ", not: [lrange $items 0 9][expr {[llength $items] > 10 ? " and [expr {[llength $items] - 10}] more" : ""}]"
+}
+
+proc is_cell {inst} {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE"} { return 0 }
+    expr {![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]}
+}
+
+proc overlaps {box x1 y1 x2 y2} {
+    expr {[$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2}
+}
+
 # the specification's limits
 set limits [read [open signoff/$level.limits.toml]]
 regexp {top_layer\s*=\s*"(\w+)"} $limits -> limit_top_layer
@@ -36,8 +54,13 @@ regexp {top_supply_layer\s*=\s*"(\w+)"} $limits -> limit_supply_layer
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set aspect [expr {double([$die dx]) / [$die dy]}]
-verdict [expr {$aspect >= 0.9 && $aspect <= 1.1}] outline \
-    [format "die %.3f x %.3f um, aspect %.2f, at most 10%% from square" [um [$die dx]] [um [$die dy]] $aspect]
+if {$level eq "adccal_tile"} {
+    verdict [expr {$aspect >= 0.9 && $aspect <= 1.1}] outline \
+        [format "die %.3f x %.3f um, aspect %.2f, at most 10%% from square" [um [$die dx]] [um [$die dy]] $aspect]
+} else {
+    verdict [expr {$aspect >= 2.3 && $aspect <= 2.7}] outline \
+        [format "die %.3f x %.3f um, aspect %.2f, long side east-west, 2.3 to 2.7" [um [$die dx]] [um [$die dy]] $aspect]
+}
 set rows [expr {round([um [$core dy]] / 0.27)}]
 verdict [expr {$rows % 2 == 0}] outline "$rows rows, an even count so that mirrored copies keep their rails"
 
@@ -45,52 +68,178 @@ verdict [expr {$rows % 2 == 0}] outline "$rows rows, an even count so that mirro
 set cell_area 0
 set counts {}
 foreach inst [$block getInsts] {
+    if {![is_cell $inst]} continue
     set master [$inst getMaster]
-    if {[$master getType] ne "CORE"} continue
-    set name [$master getName]
-    if {[string match TAPCELL* $name] || [string match FILLER* $name] || [string match DECAP* $name]} continue
     set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
-    regexp {_ASAP7_75t_([A-Z]+)$} $name -> vt
+    regexp {_ASAP7_75t_([A-Z]+)$} [$master getName] -> vt
     dict incr counts $vt
 }
-set placed [expr {$cell_area / ([um [$core dx]] * [um [$core dy]])}]
-verdict [expr {$placed >= $utilization && $placed <= $utilization + 0.06}] utilization \
-    [format "%.1f%% of the core, from %.0f%% at the floorplan plus at most 6 points of repair" \
-        [expr {100 * $placed}] [expr {100 * $utilization}]]
+if {$level eq "adccal_tile"} {
+    set placed [expr {$cell_area / ([um [$core dx]] * [um [$core dy]])}]
+    verdict [expr {$placed >= $utilization && $placed <= $utilization + 0.06}] utilization \
+        [format "%.1f%% of the core, from %.0f%% at the floorplan plus at most 6 points of repair" \
+            [expr {100 * $placed}] [expr {100 * $utilization}]]
+} else {
+    # The top's regions are sized by distance, wiring and macros, so its rows stay below the
+    # placement density.
+    set row_area 0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set row_area [expr {$row_area + [um [$box dx]] * [um [$box dy]]}]
+    }
+    set placed [expr {$row_area ? $cell_area / $row_area : 1.0}]
+    verdict [expr {$placed <= $place_density}] utilization \
+        [format "cells %.0f um2 in %.0f um2 of rows, %.1f%%, at most the placement density of %.0f%%" \
+            $cell_area $row_area [expr {100 * $placed}] [expr {100 * $place_density}]]
+}
 
 # threshold voltages
-set total [tcl::mathop::+ {*}[dict values $counts]]
+set total [tcl::mathop::+ 0 {*}[dict values $counts]]
 set slvt [expr {[dict exists $counts SL] ? [dict get $counts SL] : 0}]
-verdict [expr {double($slvt) / $total <= $slvt_share_max}] vt \
-    [format "SLVT %d of %d cells (%.1f%%), limit %.0f%%" $slvt $total [expr {100.0 * $slvt / $total}] [expr {100 * $slvt_share_max}]]
+verdict [expr {$total && double($slvt) / $total <= $slvt_share_max}] vt \
+    [format "SLVT %d of %d cells (%.1f%%), limit %.0f%%" $slvt $total [expr {$total ? 100.0 * $slvt / $total : 0}] [expr {100 * $slvt_share_max}]]
 
 # pins
-set layer [$tech findLayer $pin_layer]
+# Each port goes to its edge and layers: the tile's all to the spine-facing edge, the top's
+# by the interface they serve.
+if {$level eq "adccal_tile"} {
+    set pin_rules [list * $pin_edge $pin_layer]
+} else {
+    set pin_rules [list \
+        obs_* west $pin_layers_across \
+        pass_in* north $pin_layer_over_tiles \
+        pass_out* south $pin_layer_over_tiles \
+        {scan_in\[[0-7]\]} south $pin_layer_between_tiles \
+        {scan_out\[[0-7]\]} south $pin_layer_between_tiles \
+        $scan_enable_port south $pin_layer_between_tiles \
+        scan_* south $pin_layer_over_tiles \
+        clk south $pin_layer_between_tiles \
+        rst_n south $pin_layer_between_tiles \
+        trim_* east $pin_layers_across \
+        s_axi_* east $pin_layers_across \
+        irq east $pin_layers_across \
+        axi_* east $pin_layers_across]
+}
 set wrong {}
 set signal_pins 0
 foreach bterm [$block getBTerms] {
     if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
     incr signal_pins
-    set pins [$bterm getBPins]
-    if {![llength $pins]} {
-        lappend wrong "[$bterm getName] unplaced"
-        continue
+    set name [$bterm getName]
+    set rule {}
+    foreach {pattern edge layers} $pin_rules {
+        if {[string match $pattern $name]} { set rule [list $edge $layers]; break }
     }
+    if {![llength $rule]} { lappend wrong "$name has no rule"; continue }
+    set pins [$bterm getBPins]
+    if {![llength $pins]} { lappend wrong "$name unplaced"; continue }
     foreach pin $pins {
         foreach box [$pin getBoxes] {
             set edge [expr {[$box yMax] == [$die yMax] ? "north" : [$box yMin] == [$die yMin] ? "south" :
                             [$box xMin] == [$die xMin] ? "west" : [$box xMax] == [$die xMax] ? "east" : "inside"}]
-            if {$edge ne $pin_edge || [$box getTechLayer] ne $layer} {
-                lappend wrong "[$bterm getName] $edge [[$box getTechLayer] getName]"
+            set layer_name [[$box getTechLayer] getName]
+            if {$edge ne [lindex $rule 0] || $layer_name ni [lindex $rule 1]} {
+                lappend wrong "$name $edge $layer_name"
             }
         }
     }
 }
-verdict [expr {![llength $wrong]}] pins \
-    "$signal_pins signal pins on the $pin_edge edge in $pin_layer[expr {[llength $wrong] ? ", not: [lrange $wrong 0 9]" : ""}]"
+verdict [expr {![llength $wrong]}] pins "$signal_pins signal pins on their edges and layers[listed $wrong]"
+
+# macros and keep-outs
+if {$level eq "adccal"} {
+    set memories {}
+    set tiles {}
+    foreach inst [$block getInsts] {
+        set master_name [[$inst getMaster] getName]
+        if {$master_name in $macros} { lappend memories $inst }
+        if {$master_name in $hard_blocks} { lappend tiles $inst }
+    }
+    set wrong {}
+    foreach inst $memories {
+        if {[$inst getOrient] ni {R0 MY}} { lappend wrong "[$inst getName] [$inst getOrient]" }
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} { lappend wrong "[$inst getName] [$inst getPlacementStatus]" }
+    }
+    verdict [expr {[llength $memories] == 7 && ![llength $wrong]}] macros \
+        "[llength $memories] memories, R0 or MY and fixed[listed $wrong]"
+
+    set wrong {}
+    set south 0
+    set north 0
+    foreach inst $tiles {
+        set box [$inst getBBox]
+        if {[$box yMin] == [$die yMin] && [$inst getOrient] eq "R0"} {
+            incr south
+        } elseif {[$box yMax] == [$die yMax] && [$inst getOrient] eq "MX"} {
+            incr north
+        } else {
+            lappend wrong "[$inst getName] [$inst getOrient]"
+        }
+    }
+    verdict [expr {$south == 4 && $north == 4 && ![llength $wrong]}] macros \
+        "tiles: $south R0 on the south edge, $north MX on the north edge[listed $wrong]"
+
+    # Memory halos and tile channels hold no cell, and each channel has its blockage.
+    set cells [lmap inst [$block getInsts] { expr {[is_cell $inst] ? $inst : [continue]} }]
+    set crowded {}
+    set halo [expr {round($macro_halo * $dbu)}]
+    foreach inst $memories {
+        set box [$inst getBBox]
+        foreach cell $cells {
+            if {[overlaps [$cell getBBox] [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]} {
+                lappend crowded "[$cell getName] by [$inst getName]"
+            }
+        }
+    }
+    verdict [expr {![llength $crowded]}] keepouts "no cell within $macro_halo um of a memory[listed $crowded]"
+
+    set blockages [lmap blockage [$block getBlockages] { $blockage getBBox }]
+    set channels {}
+    set wrong {}
+    foreach inst $tiles {
+        set box [$inst getBBox]
+        foreach other $tiles {
+            set next [$other getBBox]
+            if {[$next yMin] != [$box yMin] || [$next xMin] <= [$box xMax]} continue
+            set nearest 1
+            foreach third $tiles {
+                set middle [$third getBBox]
+                if {[$middle yMin] == [$box yMin] && [$middle xMin] > [$box xMax] && [$middle xMin] < [$next xMin]} { set nearest 0 }
+            }
+            if {!$nearest} continue
+            set channel [list [$box xMax] [$box yMin] [$next xMin] [$box yMax]]
+            lappend channels $channel
+            set width [um [expr {[$next xMin] - [$box xMax]}]]
+            if {$width > $tile_channel_max} { lappend wrong [format "%.2f um after %s" $width [$inst getName]] }
+            set covered 0
+            foreach blocked $blockages {
+                if {[$blocked xMin] <= [lindex $channel 0] && [$blocked xMax] >= [lindex $channel 2] &&
+                    [$blocked yMin] <= [lindex $channel 1] && [$blocked yMax] >= [lindex $channel 3]} { set covered 1 }
+            }
+            if {!$covered} { lappend wrong "no blockage after [$inst getName]" }
+            foreach cell $cells {
+                if {[overlaps [$cell getBBox] {*}$channel]} { lappend wrong "[$cell getName] after [$inst getName]" }
+            }
+        }
+    }
+    verdict [expr {[llength $channels] == 6 && ![llength $wrong]}] channels \
+        "[llength $channels] tile channels, each at most $tile_channel_max um, blocked and free of cells[listed $wrong]"
+
+    # registers behind the observation pins
+    set far {}
+    set registers [pin_registers $pin_registers_of]
+    foreach inst $registers {
+        set reach [um [expr {[[$inst getBBox] xMax] - [$die xMin]}]]
+        if {$reach > $pin_register_reach} { lappend far [format "%s at %.1f um" [$inst getName] $reach] }
+    }
+    verdict [expr {[llength $registers] && ![llength $far]}] pin_registers \
+        "[llength $registers] registers behind $pin_registers_of within $pin_register_reach um of the west edge[listed $far]"
+}
 
 # supplies and routing layers
 set top_level [[$tech findLayer $top_layer] getRoutingLevel]
+set supply_level [[$tech findLayer $limit_supply_layer] getRoutingLevel]
 set above {}
 set straps {}
 set supply_pins {}
@@ -100,7 +249,7 @@ foreach net [$block getNets] {
         foreach box [$swire getWires] {
             if {[$box isVia]} continue
             set box_layer [$box getTechLayer]
-            if {[$box_layer getType] eq "ROUTING" && [$box_layer getRoutingLevel] > $top_level} {
+            if {[$box_layer getType] eq "ROUTING" && [$box_layer getRoutingLevel] > $supply_level} {
                 lappend above "[$net getName] [$box_layer getName]"
             }
             if {[$box getWireShapeType] eq "STRIPE"} { lappend straps [$box_layer getName] }
@@ -112,10 +261,20 @@ foreach net [$block getNets] {
         }
     }
 }
+set high {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    foreach layer_name [lsort -unique [lmap shape [$wire getShapes] { [$shape getTechLayer] getName }]] {
+        set layer [$tech findLayer $layer_name]
+        if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $top_level} { lappend high "[$net getName] $layer_name" }
+    }
+}
 verdict [expr {$top_layer eq $limit_top_layer && [string match *-$top_layer $signal_layers]
-               && [string match *-$top_layer $clock_layers]}] layers \
-    "signals $signal_layers, clocks $clock_layers, against the specification's top layer $limit_top_layer"
-verdict [expr {![llength $above]}] layers "no grid wire above $top_layer[expr {[llength $above] ? ": [lsort -unique $above]" : ""}]"
+               && [string match *-$top_layer $clock_layers] && ![llength $high]}] layers \
+    "signals $signal_layers, clocks $clock_layers, against the specification's top layer $limit_top_layer[listed $high]"
+verdict [expr {![llength $above]}] layers "no grid wire above $limit_supply_layer[listed [lsort -unique $above]]"
 set straps [lsort -unique $straps]
 verdict [expr {$straps eq [lsort $strap_layers]}] grid "straps on $straps, wanted [lsort $strap_layers] over the rails"
 verdict [expr {[llength $supply_pins] && [lsort -unique $supply_pins] eq $power_pin_layer
@@ -123,35 +282,56 @@ verdict [expr {[llength $supply_pins] && [lsort -unique $supply_pins] eq $power_
     "supply pins on [lsort -unique $supply_pins], wanted $power_pin_layer, the specification's $limit_supply_layer"
 
 # scan chains
-# A hop may pass buffers and inverters that repair put in, and nothing else.
+# A hop may pass buffers and inverters that repair put in, and a lockup latch where the chain
+# changes clock, and nothing else.
 proc is_repeater {inst} { regexp {^(BUF|INV|HB)} [[$inst getMaster] getName] }
+proc is_latch {inst} { string match [string map {x1 x*} $::kit_lockup_latch] [[$inst getMaster] getName] }
 
 proc reached {net} {
     set found {}
-    set inverted {}
-    set work [list [list $net 0]]
+    set work [list [list $net 0 {}]]
     while {[llength $work]} {
         set work [lassign $work item]
-        lassign $item net parity
+        lassign $item net parity latches
         foreach bterm [$net getBTerms] {
-            if {[$bterm getIoType] eq "OUTPUT"} { lappend found [list port [$bterm getName] $parity] }
+            if {[$bterm getIoType] eq "OUTPUT"} { lappend found [list port [$bterm getName] $parity $latches] }
         }
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} continue
             set inst [$iterm getInst]
-            if {[is_repeater $inst]} {
+            set pin [[$iterm getMTerm] getName]
+            if {[is_repeater $inst] || ([is_latch $inst] && $pin eq "D")} {
                 set flip [string match INV* [[$inst getMaster] getName]]
+                set through [expr {[is_latch $inst] ? [concat $latches [list $inst]] : $latches}]
                 foreach term [$inst getITerms] {
                     if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
-                        lappend work [list [$term getNet] [expr {$flip ? !$parity : $parity}]]
+                        lappend work [list [$term getNet] [expr {$flip ? !$parity : $parity}] $through]
                     }
                 }
             } else {
-                lappend found [list [[$iterm getMTerm] getName] $inst $parity]
+                lappend found [list $pin $inst $parity $latches]
             }
         }
     }
     return $found
+}
+
+# clock port behind a clock pin, through the tree, its buffers and the clock gates
+proc clock_port {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] { return [$bterm getName] }
+        set driver ""
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} { set driver [$term getInst] }
+        }
+        if {$driver eq ""} break
+        set input [$driver findITerm CLK]
+        if {$input eq "NULL"} { set input [$driver findITerm A] }
+        if {$input eq "NULL"} break
+        set net [$input getNet]
+    }
+    return ""
 }
 
 set scan_flops {}
@@ -166,6 +346,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
     set length 0
     set fault ""
+    set domain ""
+    set domains {}
+    set last ""
     while {$fault eq ""} {
         if {$net eq "NULL"} { set fault "breaks after $length flops"; break }
         set next [lmap hit [reached $net] { expr {[lindex $hit 0] in {SI port} ? $hit : [continue]} }]
@@ -173,19 +356,52 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         set shifts [lmap hit $next { expr {[lindex $hit 0] eq "SI" ? $hit : [continue]} }]
         if {[llength $ports] && ![llength $shifts]} break
         if {[llength $shifts] != 1} { set fault "has [llength $shifts] scan inputs on one net after $length flops"; break }
-        set flop [lindex $shifts 0 1]
+        lassign [lindex $shifts 0] pin flop parity latches
         if {[dict get $scan_flops [$flop getName]]} { set fault "meets [$flop getName] twice"; break }
         dict set scan_flops [$flop getName] 1
+        set clock [clock_port [$flop findITerm CLK]]
+        if {$domain ne "" && $clock ne $domain} {
+            set ok [expr {[llength $latches] == 1 && [clock_port [[lindex $latches 0] findITerm CLK]] eq $domain}]
+            if {!$ok} { set fault "passes from $domain to $clock at [$flop getName] without a lockup latch on $domain"; break }
+        }
+        if {$clock ni $domains} { lappend domains $clock }
+        set domain $clock
+        set last [$flop getName]
         incr length
         set net [[$flop findITerm QN] getNet]
     }
-    verdict [expr {$fault eq ""}] chains "chain $chain, $scan_in_port\[$chain\] to $target, $length flops[expr {$fault eq "" ? "" : ", $fault"}]"
+    if {$fault eq "" && [regexp $scan_last_excluded $last]} { set fault "ends on $last, a synchronizer's first stage" }
+    verdict [expr {$fault eq ""}] chains "chain $chain, $scan_in_port\[$chain\] to $target, $length flops on [join $domains {, }][expr {$fault eq "" ? "" : ", $fault"}]"
     lappend lengths $length
 }
 set outside [llength [lmap {name used} $scan_flops { expr {$used ? [continue] : $name} }]]
 verdict [expr {$outside == 0}] chains "[dict size $scan_flops] scan flops, $outside outside every chain"
 set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
 verdict [expr {$spread <= 1}] chains "lengths $lengths, spread $spread, at most 1"
+
+# The tiles' chains reach their own pins of the top through buffers alone.
+if {$level eq "adccal"} {
+    set wrong {}
+    set joined 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni $hard_blocks} continue
+        regexp {(\d+)$} [$inst getName] -> index
+        for {set chain 0} {$chain < $tile_scan_chains} {incr chain} {
+            set bit [expr {$scan_chains + $tile_scan_chains * $index + $chain}]
+            set port [$block findBTerm "$scan_in_port\[$bit\]"]
+            set hits [expr {$port eq "NULL" || [$port getNet] eq "NULL" ? {} : [reached [$port getNet]]}]
+            if {[lsearch -exact [lmap hit $hits { list [lindex $hit 0] [lindex $hit 1] }] [list "$scan_in_port\[$chain\]" $inst]] < 0} {
+                lappend wrong "$scan_in_port\[$bit\]"
+            } else { incr joined }
+            set hits [reached [[$inst findITerm "$scan_out_port\[$chain\]"] getNet]]
+            if {[lsearch -exact [lmap hit $hits { list [lindex $hit 0] [lindex $hit 1] }] [list port "$scan_out_port\[$bit\]"]] < 0} {
+                lappend wrong "$scan_out_port\[$bit\]"
+            } else { incr joined }
+        }
+    }
+    verdict [expr {$joined == 2 * 8 * $tile_scan_chains && ![llength $wrong]}] chains \
+        "$joined tile chain ends on their own scan pins[listed $wrong]"
+}
 
 # scan enable
 set enable [$block findBTerm $scan_enable_port]

@@ -1,4 +1,5 @@
 set block [ord::get_db_block]
+set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 source flow/lib/pins.tcl
 
@@ -10,7 +11,8 @@ proc instances_of {master_name} {
     lsort -dictionary $found
 }
 
-proc snap {value step} { expr {floor($value / $step + 1e-6) * $step} }
+proc snap {value step} { expr {round(floor($value / $step + 1e-6)) * $step} }
+proc snap_up {value step} { expr {round(ceil($value / $step - 1e-6)) * $step} }
 
 proc size_of {master_name} {
     set master [[ord::get_db] findMaster $master_name]
@@ -18,16 +20,44 @@ proc size_of {master_name} {
     list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]
 }
 
+proc pin_count {master_name pattern} {
+    set count 0
+    foreach mterm [[[ord::get_db] findMaster $master_name] getMTerms] {
+        if {[string match $pattern [$mterm getName]]} { incr count }
+    }
+    return $count
+}
+
+# spine height
+# Tiles block M1 to M6 and M7 runs north-south, so every east-west net of the top runs in
+# the spine. At the west end each tile's own copy of the beat leaves the feeder, at the east
+# end the captured samples and the tiles' drain ports arrive, and the window, counter and
+# settings nets pass both. Half of the horizontal tracks go to these nets, the rest to rails,
+# straps, pin access and detours.
+set tiles [llength [instances_of adccal_tile]]
+set west_nets [expr {$tiles * ([pin_count adccal_tile beat_*] + 1) + $spine_other_nets}]
+set east_nets [expr {[llength [get_ports obs_sample*]] + $tiles * [pin_count adccal_tile drain_*] + $spine_other_nets}]
+set tracks_per_um 0.0
+foreach layer_name $spine_layers {
+    set tracks_per_um [expr {$tracks_per_um + double($dbu) / [[$tech findLayer $layer_name] getPitch]}]
+}
+set spine_nets [expr {max($west_nets, $east_nets)}]
+set spine_height [snap_up [expr {$spine_nets / ($spine_track_share * $tracks_per_um)}] 0.54]
+puts [format "floorplan: spine nets %d at the west end and %d at the east end, %.1f tracks per um, height %.2f um" \
+    $west_nets $east_nets $tracks_per_um $spine_height]
+
 # outline
-# West to east: the strip with the observation pins and the feeder, two rows of four
-# tiles with the spine between them, and the east region with the memories. The core is
-# the whole die, so the tiles stand flush with the north and south edges.
+# West to east: the strip with the observation pins and the feeder, two rows of four tiles
+# with the spine between them, and the east region with the memories. The core is the whole
+# die, so the tiles stand flush with the north and south edges.
 lassign [size_of adccal_tile] tile_width tile_height
-set array_width [expr {4 * $tile_width + 3 * $tile_channel}]
-set die_width [snap [expr {$west_strip + $array_width + $east_region + 0.053}] 0.054]
+set columns [expr {($tiles + 1) / 2}]
+set column_pitch [snap_up [expr {$tile_width + $tile_channel}] 0.054]
+set array_width [expr {($columns - 1) * $column_pitch + $tile_width}]
+set die_width [snap_up [expr {$west_strip + $array_width + $east_region}] 0.054]
 set die_height [expr {2 * $tile_height + $spine_height}]
-puts [format "floorplan: tile %.3f x %.3f um, die %.3f x %.3f um, aspect %.2f" \
-    $tile_width $tile_height $die_width $die_height [expr {$die_width / $die_height}]]
+puts [format "floorplan: tile %.3f x %.3f um, array %.2f um, die %.3f x %.3f um, aspect %.2f" \
+    $tile_width $tile_height $array_width $die_width $die_height [expr {$die_width / $die_height}]]
 
 initialize_floorplan -site $kit_site \
     -die_area [list 0 0 $die_width $die_height] \
@@ -40,72 +70,123 @@ source $kit_dir/openRoad/make_tracks.tcl
 set array_x $west_strip
 foreach name [instances_of adccal_tile] {
     regexp {(\d+)$} $name -> index
-    set x [snap [expr {$array_x + ($index / 2) * ($tile_width + $tile_channel)}] 0.054]
+    set x [expr {$array_x + ($index / 2) * $column_pitch}]
     if {$index % 2} {
-        place_macro -macro_name $name -location [list $x [expr {$die_height - $tile_height}]] -orientation MX
+        place_macro -macro_name $name -location [list $x [expr {$die_height - $tile_height}]] -orientation MX -exact
     } else {
-        place_macro -macro_name $name -location [list $x 0] -orientation R0
+        place_macro -macro_name $name -location [list $x 0] -orientation R0 -exact
     }
 }
 
+# tile channels
+# The channels between the tiles of a row carry wires only, so no cell may stand in them.
+for {set column 1} {$column < $columns} {incr column} {
+    set west [expr {$array_x + ($column - 1) * $column_pitch + $tile_width}]
+    set east [expr {$array_x + $column * $column_pitch}]
+    create_blockage -region [list $west 0 $east $tile_height]
+    create_blockage -region [list $west [expr {$die_height - $tile_height}] $east $die_height]
+}
+
 # memories
-# The capture macros stand in two pairs in the north half of the east region, the west one
-# of each pair MY and the east one R0, so that their pins face a shared channel. The banks
-# stand in a row on the south edge under the first three capture columns, bank 0 and bank 1
-# sharing a channel and bank 2 turning its pins east to the logic.
+# The capture macros stand in two pairs in the north half of the east region, a channel
+# away from the array, so that the spine's nets can turn north and south before them and
+# need not all cross the first macro on M6. The west macro of each pair is MY and the east
+# one R0, so that their pins face a shared channel. The banks stand in a row on the south
+# edge under the first three capture columns, bank 0 and bank 1 sharing a channel and
+# bank 2 turning its pins east to the logic.
 lassign [size_of fakeram_256x128] memory_width capture_height
 set east_x [expr {$array_x + $array_width}]
 set pair_step [expr {$memory_width + 2 * $macro_halo + $capture_channel}]
-set columns [list [expr {$east_x + $macro_halo}]]
-lappend columns [expr {[lindex $columns 0] + $pair_step}]
-lappend columns [expr {[lindex $columns 1] + $memory_width + 2 * $macro_halo}]
-lappend columns [expr {[lindex $columns 2] + $pair_step}]
+set memory_columns [list [expr {$east_x + $memory_channel + $macro_halo}]]
+lappend memory_columns [expr {[lindex $memory_columns 0] + $pair_step}]
+lappend memory_columns [expr {[lindex $memory_columns 1] + $memory_width + 2 * $macro_halo}]
+lappend memory_columns [expr {[lindex $memory_columns 2] + $pair_step}]
 
 set capture_y [snap [expr {$die_height - $macro_halo - $capture_height}] 0.27]
-foreach name [instances_of fakeram_256x128] x $columns orientation {MY R0 MY R0} {
-    place_macro -macro_name $name -location [list [snap $x 0.054] $capture_y] -orientation $orientation
+foreach name [instances_of fakeram_256x128] x $memory_columns orientation {MY R0 MY R0} {
+    place_macro -macro_name $name -location [list [snap $x 0.054] $capture_y] -orientation $orientation -exact
 }
-foreach name [instances_of fakeram_256x64] x [lrange $columns 0 2] orientation {MY R0 MY} {
-    place_macro -macro_name $name -location [list [snap $x 0.054] [snap $macro_halo 0.27]] -orientation $orientation
+set bank_y [snap_up $macro_halo 0.27]
+foreach name [instances_of fakeram_256x64] x [lrange $memory_columns 0 2] orientation {MY R0 MY} {
+    place_macro -macro_name $name -location [list [snap $x 0.054] $bank_y] -orientation $orientation -exact
+}
+
+# memory halos
+foreach name [concat [instances_of fakeram_256x128] [instances_of fakeram_256x64]] {
+    set box [[$block findInst $name] getBBox]
+    create_blockage -region [list \
+        [expr {max(0.0, double([$box xMin]) / $dbu - $macro_halo)}] \
+        [expr {max(0.0, double([$box yMin]) / $dbu - $macro_halo)}] \
+        [expr {min($die_width, double([$box xMax]) / $dbu + $macro_halo)}] \
+        [expr {min($die_height, double([$box yMax]) / $dbu + $macro_halo)}]]
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM }
 }
 
 # taps
-# Rows keep the macro halo. What is left of a row in a 6 um tile channel is narrower than
-# row_min_width and goes, so the channels stay plain wire, while the wider capture channels
-# keep their rows for read registers and hold buffers.
+# Rows keep the macro halo. What is left of a row in a tile channel is narrower than
+# row_min_width and goes, while the wider capture and bank channels keep their rows for the
+# read registers and the hold buffers of the macro inputs.
 tapcell -distance 25 -tapcell_master $kit_tap_cell -endcap_master $kit_tap_cell \
     -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
 
 # power grid
+# M5 and M6 strap the top's rows and cross the memories' M4 supply stripes. M7 straps cross
+# both the top's M6 straps and the tiles' M6 supply pins, which run east-west like M8, and
+# carry them to the M8 and M9 mesh.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-define_pdn_grid -name top -voltage_domains CORE -pins $power_pin_layer
+define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 2.16
+add_pdn_stripe -grid top -layer M7 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 5.4
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 12.5 -offset 3.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 12.5 -offset 3.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
-add_pdn_connect -grid top -layers {M6 M8} -cut_pitch 0.078
-add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch $v6_cut_pitch
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch $v8_cut_pitch
 
-# The tiles' supply pins are on M6, and the mesh reaches them from M8.
 define_pdn_grid -name tiles -macro -cells adccal_tile -voltage_domains CORE
-add_pdn_connect -grid tiles -layers {M6 M8} -cut_pitch 0.078
+add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch $v6_cut_pitch
 
-# The memories' supply stripes run on M4 across their width, under M5 straps.
 define_pdn_grid -name memories -macro -cells {fakeram_256x64 fakeram_256x128} -voltage_domains CORE \
     -halo [lrepeat 4 $macro_halo]
-add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
 add_pdn_connect -grid memories -layers {M4 M5}
-add_pdn_connect -grid memories -layers {M5 M6}
 pdngen
+
+# supply pins
+# The block is fed on M9 alone, so every M9 strap is a pin, clipped to the die, and no
+# other shape is.
+set die [$block getDieArea]
+foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set bterm [$block findBTerm $net_name]
+    if {$bterm eq "NULL"} {
+        set bterm [odb::dbBTerm_create $net $net_name]
+        $bterm setIoType INOUT
+        $bterm setSigType [$net getSigType]
+    }
+    foreach pin [$bterm getBPins] { odb::dbBPin_destroy $pin }
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne $power_pin_layer} continue
+            set pin [odb::dbBPin_create $bterm]
+            odb::dbBox_create $pin [$box getTechLayer] \
+                [expr {max([$box xMin], [$die xMin])}] [expr {max([$box yMin], [$die yMin])}] \
+                [expr {min([$box xMax], [$die xMax])}] [expr {min([$box yMax], [$die yMax])}]
+            $pin setPlacementStatus FIRM
+        }
+    }
+}
 
 # pins
 # Observation pins along the whole west edge, slice 0 to the south, each slice's decision
@@ -142,21 +223,24 @@ foreach name [bus_bits pass_out*] twin $pass_in {
         -force_to_die_boundary
 }
 
-# Clock, core reset and scan enable in the middle channel of the array, each tile's scan
-# chains below its column, between the pass-through pins, and the top's own chains below
-# the east region.
-set channel_middle [expr {$array_x + 2 * $tile_width + 1.5 * $tile_channel}]
+# Clock, core reset and scan enable in the middle channel of the array, and the top's own
+# chains below the east region. Each tile's scan pin gets a pin on the south edge straight
+# below it, between the pass-through pins, so that its wire runs north on M7 over the south
+# row and turns only at the tile.
+set channel_middle [expr {$array_x + $columns / 2 * $column_pitch - $tile_channel / 2}]
 place_pins_along [list clk rst_n $scan_enable_port] $pin_layer_between_tiles south \
     [expr {$channel_middle - 1.5}] [expr {$channel_middle + 1.5}]
 foreach name [instances_of adccal_tile] {
-    regexp {(\d+)$} $name -> index
-    set names {}
-    for {set chain 0} {$chain < $tile_scan_chains} {incr chain} {
-        set bit [expr {$scan_chains + $tile_scan_chains * $index + $chain}]
-        lappend names "$scan_in_port\[$bit\]" "$scan_out_port\[$bit\]"
+    set inst [$block findInst $name]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        set pin [[$iterm getMTerm] getName]
+        if {$net eq "NULL" || !([string match $scan_in_port* $pin] || [string match $scan_out_port* $pin])} continue
+        set port [lindex [$net getBTerms] 0]
+        if {$port eq ""} { error "floorplan: [$iterm getName] is not wired to a port" }
+        set x [expr {double([[$iterm getBBox] xCenter]) / $dbu}]
+        place_pins_along [list [$port getName]] $pin_layer_over_tiles south [expr {$x - 3}] [expr {$x + 3}]
     }
-    set from [expr {$array_x + ($index / 2) * ($tile_width + $tile_channel) + ($index % 2) * $tile_width / 2}]
-    place_pins_along $names $pin_layer_over_tiles south [expr {$from + 1}] [expr {$from + $tile_width / 2 - 1}]
 }
 set names {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
@@ -176,3 +260,15 @@ foreach name $east index [lsearch -all $east *] {
 }
 place_pins_along $lower [lindex $pin_layers_across 0] east 0.5 $east_top
 place_pins_along $upper [lindex $pin_layers_across 1] east 0.5 $east_top
+
+# Nets of the pins over the tiles get no buffers. None could stand above a tile, so repair
+# would put them beside the array, far off the straight M7 wire.
+set unbuffered_nets {}
+foreach bterm [$block getBTerms] {
+    foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+            if {[[$box getTechLayer] getName] eq $pin_layer_over_tiles} { lappend unbuffered_nets [[$bterm getNet] getName] }
+        }
+    }
+}
+set unbuffered_nets [lsort -unique $unbuffered_nets]

@@ -1,6 +1,7 @@
 # repair on global routes
-global_route -start_incremental
 repair_design
 repair_timing -setup
 detailed_placement
-global_route -end_incremental
+
+# A fresh route, so that the congestion of record counts every repair.
+global_route -congestion_report_file $build/reports/5_grt.congestion.rpt -verbose

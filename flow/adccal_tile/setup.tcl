@@ -2,6 +2,7 @@ set design adccal_tile
 
 # constraints
 set sdc_func constraints/adccal_tile.func.sdc
+set sdc_margins {}
 
 # synthesis
 set vts {L R SL}
@@ -11,6 +12,7 @@ set macros {}
 set hard_blocks {}
 
 # floorplan
+set macro_orientations {}
 set utilization 0.60
 set aspect_ratio 1.0
 set core_margin 0.54
@@ -31,6 +33,8 @@ set scan_chains 6
 set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_enable_port scan_en
+set scan_chain_home north
+set scan_last_excluded {_sync\.stage\\?\[0}
 
 # placement
 set place_density 0.68

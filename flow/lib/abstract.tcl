@@ -18,5 +18,8 @@ read_sdc $build/abstract.sdc
 source $kit_rc
 estimate_parasitics -global_routing
 
-write_abstract_lef -bloat_occupied_layers $build/$design.lef
-write_timing_model -library_name ${design}_ss $build/${design}_ss.lib
+# Each corner's view is written in a session of its own, because with several corners
+# loaded every view takes the slow corner's clock to output.
+set view ${design}_[string tolower $corner]
+if {$corner eq "SS"} { write_abstract_lef -bloat_occupied_layers $build/$design.lef }
+write_timing_model -library_name $view $build/$view.lib

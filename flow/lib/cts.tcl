@@ -1,7 +1,7 @@
 source flow/lib/open.tcl
 
 read_db $build/3_place.odb
-read_sdc $sdc_func
+read_constraints
 source $kit_rc
 set_dont_use $kit_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -10,7 +10,7 @@ source flow/$level/clock.tcl
 
 # port delays now count from the built tree
 set ::clock_tree_built 1
-read_sdc $sdc_func
+read_constraints
 estimate_parasitics -placement
 report_stage 4_cts_built
 

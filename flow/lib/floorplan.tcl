@@ -2,12 +2,18 @@ source flow/lib/open.tcl
 
 read_verilog $build/1_synth.v
 link_design $design
-read_sdc $sdc_func
+read_constraints
 source $kit_rc
 set_dont_use $kit_dont_use
 
 source flow/$level/floorplan.tcl
 source flow/lib/scan_swap.tcl
+
+# nets that the level keeps free of buffers, marked once the swap has rewired the flops
+if {[info exists unbuffered_nets]} {
+    set_dont_touch [get_nets $unbuffered_nets]
+    puts "floorplan: [llength $unbuffered_nets] nets kept free of buffers"
+}
 
 report_stage 2_floorplan
 save_stage 2_floorplan

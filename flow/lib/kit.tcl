@@ -35,6 +35,9 @@ set kit_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHLx* DLL
 # scan flops come in by swap after the floorplan, never from synthesis
 set kit_synthesis_dont_use [concat $kit_dont_use SDF*]
 
+# lockup latch between the chain segments of two clocks, open while its clock is low
+set kit_lockup_latch DLLx1_ASAP7_75t_R
+
 # scan twins, plain flop to scan flop; both store QN
 set kit_scan_twins {
     DFFHQNx1 SDFHx1

@@ -1,16 +1,24 @@
 set level $env(LEVEL)
 set build $env(BUILD)
+set corner [expr {[info exists env(CORNER)] ? $env(CORNER) : "SS"}]
 
 source flow/lib/kit.tcl
+source flow/lib/query.tcl
 source flow/$level/setup.tcl
 
 read_lef $kit_tech_lef
 foreach lef [kit_cell_lefs $vts] { read_lef $lef }
 foreach macro $macros { read_lef [kit_macro_lef $macro] }
 foreach hard $hard_blocks { read_lef build/$hard/$hard.lef }
-foreach lib [kit_libs $vts SS] { read_liberty $lib }
+foreach lib [kit_libs $vts $corner] { read_liberty $lib }
 foreach macro $macros { read_liberty [kit_macro_lib $macro] }
-foreach hard $hard_blocks { read_liberty build/$hard/${hard}_ss.lib }
+foreach hard $hard_blocks { read_liberty build/$hard/${hard}_[string tolower $corner].lib }
+
+# The flow's own margins follow the mode's constraints; sign-off reads only the latter.
+proc read_constraints {} {
+    read_sdc $::sdc_func
+    foreach margin $::sdc_margins { read_sdc $margin }
+}
 
 proc save_stage {name} {
     write_db $::build/$name.odb

@@ -7,6 +7,8 @@ proc free_tracks {layer_name edge from to} {
     set die [$block getDieArea]
     set vertical [expr {$edge in {north south}}]
     set keep [expr {[$layer getWidth] / 2 + [$layer getSpacing]}]
+    set strap_keep $keep
+    if {[info exists ::pin_strap_clearance]} { set strap_keep [expr {max($keep, round($::pin_strap_clearance * $dbu))}] }
 
     set taken {}
     foreach net [$block getNets] {
@@ -14,7 +16,8 @@ proc free_tracks {layer_name edge from to} {
         foreach swire [$net getSWires] {
             foreach box [$swire getWires] {
                 if {[$box isVia] || [$box getTechLayer] ne $layer} continue
-                lappend taken [expr {$vertical ? [list [$box xMin] [$box xMax]] : [list [$box yMin] [$box yMax]]}]
+                lappend taken [expr {$vertical ? [list [expr {[$box xMin] - $strap_keep + $keep}] [expr {[$box xMax] + $strap_keep - $keep}]]
+                                               : [list [expr {[$box yMin] - $strap_keep + $keep}] [expr {[$box yMax] + $strap_keep - $keep}]]}]
             }
         }
     }

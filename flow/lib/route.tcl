@@ -2,7 +2,7 @@ source flow/lib/open.tcl
 
 read_db $build/4_cts.odb
 set ::clock_tree_built 1
-read_sdc $sdc_func
+read_constraints
 source $kit_rc
 set_dont_use $kit_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers

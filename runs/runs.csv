@@ -1,0 +1,14 @@
+run,date,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2,note
+001,2026-12-19,adccal_tile,global route,11.7,0,-53.7,0,not run,3228,"L = 3, 17,974 cells at synthesis, die 72.306 x 72.360 um; WNS is the worst setup slack; hold at SS without repair"
+002,2026-12-19,adccal,placement,-116.0,-131.9,-3.0,not run,not run,47150,"L = 2 tile; chains now start at their pins (was -129.6 ps, an ingress register pulled east by its scan input)"
+003,2026-12-19,adccal,placement,72.4,0,-3.0,not run,not run,47146,"L = 2 tile; tile chain pins straight below the tile pins"
+004,2026-12-19,adccal,clock tree,30.3,0,-64.2,not run,not run,47246,"L = 2 tile; AXI root delayed by 11 buffers (hold was -210.4 ps)"
+005,2026-12-19,adccal,global route,43.3,0,-71.3,2 edges short,not run,not kept,"L = 2 tile; scan ports at zero delay in func, no buffers on nets over the tiles"
+006,2026-12-19,adccal,global route,78.9,0,-72.7,30 edges over the reserve,not run,55740,"first run on the L = 3 tile; pins clear of M7 straps; 20,160 cells of the top's own"
+007,2026-12-19,adccal,global route,43.6,0,-54.9,26 edges over the reserve,not run,55567,"placement density 50%; fresh final route; first route 7 and 30 edges in two runs"
+008,2026-12-19,adccal,global route,45.8,0,-70.2,7 edges over the reserve,not run,55605,"6 um channel between the tile array and the memories"
+009,2026-12-20,adccal,global route,36.9,0,-61.5,1 edge over the reserve,not run,55551,"spine 35.10 um from 48% of the horizontal tracks, die 447.39 x 179.82 um"
+010,2026-12-20,adccal,global route,29.3,0,-87.0,15 edges over the reserve,not run,55583,"supply pins on M9 only, observation registers held within 20 um; layout check passed"
+011,2026-12-20,adccal,placement,-,-,-,-,not run,-,"layout check and placement gate fail on tests/cases/adccal_bad_layout.def (18 and 27 faults)"
+012,2026-12-20,adccal,global route,30.8,0,-64.2,"99 edges over the reserve, 75 short",not run,55852,"scan pins 200 ps outside in func and budgets for sign-off; registers moved after placement jam the spine mouth"
+013,2026-12-20,adccal,global route,42.3,0,-83.9,5 edges over the reserve,not run,55637,"observation registers placed at their pins first; layout check passed; early sign-off PARTIAL"
