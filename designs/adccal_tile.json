@@ -52,7 +52,16 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_tile0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=gaps",
+      "+test=core_reset",
+      "+test=axi_reset",
+      "+test=enable",
+      "+test=config",
+      "+test=collide",
+      "+test=torn",
+      "+test=capture",
+      "+test=saturate"
     ]
   },
   "spec": "doc/specification.rst",

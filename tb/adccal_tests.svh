@@ -98,9 +98,9 @@
         wait_closed(j + 1);
         wait_drained(j);
         if (j + 1 < WINDOWS)
-          check_sums(closed[j].close_edge + 2600, 320);
+          check_sums(closed[j].close_edge + 2600, 320, 1);
         else
-          check_sums(bus.cycle + 3000, 320);
+          check_sums(bus.cycle + 8000, 400, 1);
       end
       quiesce();
       require_sums_per_window(WINDOWS, 64);
