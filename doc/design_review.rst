@@ -6,11 +6,12 @@ step by step, and the area, pin, timing, clock and power budgets were recomputed
 failing case showed, with its fix and the test or run that covers it. The fixes are part of the Specification and
 Interface chapters. A later change to the architecture is checked the same way and added here.
 
-Bench runs are plusargs of the top-level testbench. The last column records the outcome of each covering test or run.
+Bench runs are plusargs of the top-level testbench. All ten of them pass in the sign-off's bench check. Runs numbered
+001 to 013 are the run records of the layout flow. The last column records the outcome of each covering test or run.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 33 7 27 16 12
+   :widths: 5 29 7 24 15 20
 
    * - ID
      - Failing case
@@ -27,7 +28,7 @@ Bench runs are plusargs of the top-level testbench. The last column records the 
      - The tile input ``beat_close`` marks only the restart that ends a full window. Only it loads the snapshots and
        starts a drain, a walk and an interrupt.
      - ``+test=core_reset``, ``+test=enable``
-     - Not yet run
+     - Passes in ``+test=core_reset`` and ``+test=enable``
    * - R2
      - At W = 10 and full rate, window N closes at cycle T and drains until about T+320. Clearing ``CAL_EN`` at T+40 and
        setting it at T+60 sent a restart at about T+62, which overwrote every snapshot with a partial window. The banks
@@ -36,7 +37,7 @@ Bench runs are plusargs of the top-level testbench. The last column records the 
      - The ``beat_close`` rule of R1. A window that has closed is always drained, walked and reported, whatever
        ``CAL_EN`` does afterwards.
      - ``+test=enable``
-     - Not yet run
+     - Passes in ``+test=enable``
    * - R3
      - The walk used raw window sums after the boundary, with the W and shifts in force at that time. After a change from
        W = 24 and k = 22 to W = 10 and k = 8, an S0 of magnitude 2\ :sup:`23` from the old window was walked with k = 8.
@@ -44,7 +45,7 @@ Bench runs are plusargs of the top-level testbench. The last column records the 
      - Serious
      - W, the three shifts and the three loop enables are copied when a window opens and travel with it to its walk.
      - ``+test=config``
-     - Not yet run
+     - Passes in ``+test=config``
    * - R4
      - The kit's macro models OR each write into the stored word. The memory starts unknown, so in a four-state run every
        zero bit read back unknown after the first drain, and the codes and ``trim_strobe`` became unknown. In two-state
@@ -55,7 +56,7 @@ Bench runs are plusargs of the top-level testbench. The last column records the 
        registered only in the cycle after a read.
      - ``+test=workload`` and ``+test=capture``, with at least three windows and two captures to the same addresses, and
        the four-state reset simulation
-     - Not yet run
+     - Passes in ``+test=workload`` and ``+test=capture``. The four-state reset simulation has not been run.
    * - R5
      - The ready outputs come from ``axi_clk`` flops to meet the 890 ps output budget, so they reacted to the synchronized
        core reset only at the next AXI edge, one or two core cycles after the core logic had entered reset. A master
@@ -64,7 +65,7 @@ Bench runs are plusargs of the top-level testbench. The last column records the 
      - The slave sees the synchronized core reset two core cycles before the core logic does and releases ready only
        after the core logic has left reset. A transaction accepted before the reset completes with SLVERR.
      - ``+test=core_reset``, with requests offered in every cycle and an access in the first cycle after the reset
-     - Not yet run
+     - Passes in ``+test=core_reset``
    * - R6
      - An AXI strobe that crossed on a one-core-cycle path was seen in two core cycles, so a code write could act twice.
        An AXI write between the sequencer's read and its write of the same code was overwritten. An AXI trim write and a
@@ -74,35 +75,36 @@ Bench runs are plusargs of the top-level testbench. The last column records the 
        flop. The sequencer adds its correction in the cycle in which it writes the code. An AXI trim write takes the port,
        and the sequencer stalls for that cycle.
      - ``+test=collide``
-     - Not yet run
+     - Passes in ``+test=collide``
    * - R7
      - A 64-bit sum was read as two bank accesses, and a drain, which has priority, could fall between them. The low word
        of -3 from one window then met the high word of +2 from the next, and the pair read as 4,294,967,293.
      - Minor
      - One bank access reads the whole word at the low-word read, and the high half is held for the next read.
      - ``+test=torn``
-     - Not yet run
+     - Passes in ``+test=torn``
    * - R8
      - A core reset set every code register to 0 while the ADC kept its old trims. The next update then stepped a trim by
        the whole difference.
      - Minor
      - When a core reset ends, all 192 codes are written once on the trim port. ``CMD.REFRESH`` requests the same.
      - ``+test=core_reset``
-     - Not yet run
+     - Passes in ``+test=core_reset``
    * - R9
      - A bank read can wait behind a drain and a walk in the core-side arbiter, which an AXI reset alone did not clear.
        The first read after that reset could receive the data of a read from before it.
      - Minor
      - The AXI reset also clears the core-side request and return state of the AXI path.
      - ``+test=axi_reset``, with a read waiting behind a drain and a read in the first cycle after the reset
-     - Not yet run
+     - Passes in ``+test=axi_reset``
    * - R10
      - The west strip, the tile array and the east region added up to 410 um (20 + 290 + 100) against an outline of about
        430 um.
      - Minor
      - The east region is 120 um wide, and the outline is derived from the regions in the Specification chapter.
      - Floorplan check script, and the global-route congestion map of the first placed top run
-     - Planned, not yet run
+     - Passes. The layout check (``scripts/check_layout.tcl``) holds the outline, regions, channels and pin sides on the
+       placed top of runs 010 and 013, and fails 18 items on ``tests/cases/adccal_bad_layout.def`` (run 011).
    * - R11
      - Two capture pairs one above the other need 172 um against an outline height of about 171 um. Side by side,
        their band overlaps the east end of the spine.
@@ -110,7 +112,9 @@ Bench runs are plusargs of the top-level testbench. The last column records the 
      - The pairs stand side by side in the north half of the east region, and the banks and logic in the south half.
        The spine's nets continue through the free part of the band and on M5 to M7 over the macros.
      - Floorplan check script, and the global-route congestion map of the first placed top run
-     - Planned, not yet run
+     - Passes since run 008. On the global-route congestion maps of runs 006 to 008 the corner where the spine meets
+       the first capture macro held 19 of the 26 gcell edges over the router's reserve (run 007), until the 6 um
+       channel between the tile array and the memories left none there (run 008).
    * - R12
      - The macros' views are typical only. With the 10% derate their clock to output is 240 ps, where the kit's flops
        suggest about 316 ps at SS. Their 50 ps hold time leaves 23 to 34 ps to pad at FF on each of the 774 macro inputs.
@@ -118,4 +122,6 @@ Bench runs are plusargs of the top-level testbench. The last column records the 
      - Paths from macro outputs keep 80 ps of setup slack beyond sign-off's, and figures on these views are marked as
        estimates. Room for about 800 hold buffers is kept next to the macros.
      - Timing report of the macro paths in the placed top run, and the hold repair count of the first routed top run
-     - Planned, not yet run
+     - The macro paths pass. At global route they keep +464 ps with the macros' clock to output taken 80 ps later,
+       more than the 80 ps asked (run 013), an estimate on typical-only views. The hold repair count is not yet
+       available, because no top run has been routed and hold has not been repaired.

@@ -2,10 +2,10 @@ Integration
 ===========
 
 Briarwood-ADCCAL is delivered as a hard block for one receive lane, and the retimer places one copy in each of its four
-lanes. The planned outline of a copy is 430.81 by 170.64 um, with its long side east-west to fit the lane strip beside the
-analog front end. The receive DSP abuts the west edge and drives the observation input. The neighbouring lane's sample bus
-enters on the north edge and leaves on the south edge exactly two cycles later. The trim port, the AXI4-Lite slave and the
-interrupt are on the east edge.
+lanes. The outline of a copy is 447.39 by 179.82 um (2.49:1), with its long side east-west to fit the lane strip beside
+the analog front end. The receive DSP abuts the west edge and drives the observation input. The neighbouring lane's
+sample bus enters on the north edge and leaves on the south edge exactly two cycles later. The trim port, the AXI4-Lite
+slave and the interrupt are on the east edge.
 
 Clocks
 ------
@@ -29,9 +29,11 @@ one core cycle.
 Power
 -----
 
-The block's supplies are ``VDD`` and ``VSS``, on M9. The block assumes that each rail is fed from bumps on a regular 50 um
-grid that land on its M9 straps. Its drop analysis feeds each rail at those points only, not along the whole length of its
-straps. A coarser grid, or bumps that miss the block's M9 straps, needs a new analysis.
+The block's supplies are ``VDD`` and ``VSS``. Their pins are the block's M9 straps alone, 1.6 um wide at a 12.5 um pitch
+and clipped at the die edge. The block assumes that each rail is fed from bumps on a regular 50 um grid that land on its
+M9 straps, with the two rails' grids offset by half a step. Its drop analysis feeds each rail at those points only, not
+along the whole length of its straps. A coarser grid, or bumps that miss the block's M9 straps, needs a new analysis. The
+drop analysis has not been run yet.
 
 The specification's limit on static drop is 3% of the supply on each rail, counted from the block's feed points to any
 cell inside it, because the rail is shared with the ADC's digital logic. Drop ahead of the bumps is the chip's. The macro
@@ -58,7 +60,7 @@ Pins
      - ``pass_in``
      - 257
      - M7
-     - 1.024 um pitch, centred over the tile array
+     - Over 263 um centred over the tile array, clear of the M7 straps
    * - South
      - ``pass_out``
      - 257
@@ -68,12 +70,12 @@ Pins
      - ``clk``, ``rst_n``, ``scan_en``
      - 3
      - M5
-     - Middle channel of the tile array, x = 165.4 um
+     - Middle channel of the tile array, x = 173.7 um
    * - South
      - ``scan_in`` and ``scan_out``, bits 8 to 55
      - 96
      - M7
-     - Below the column of each bit's tile
+     - Straight below the tile's own scan pin
    * - South
      - ``scan_in`` and ``scan_out``, bits 0 to 7
      - 16
@@ -83,15 +85,16 @@ Pins
      - ``trim_strobe``, ``trim_slice``, ``trim_kind``, ``trim_code``
      - 16
      - M4 and M6
-     - South half
+     - Below the capture band, y = 0.5 to 91.7 um
    * - East
      - ``s_axi_*``, ``irq``, ``axi_clk``, ``axi_rst_n``
      - 117
      - M4 and M6
-     - South half
+     - Below the capture band, y = 0.5 to 91.7 um
 
-The port budgets are in the Specification chapter (Timing budgets). They give the delay allowed outside the block, against
-the mean clock arrival at the port registers. The chip's logic and wiring outside the block must fit within them.
+The budgets of the functional ports are in the Specification chapter (Timing budgets), and those of the scan ports are
+given under Scan below. They give the delay allowed outside the block, against the mean clock arrival at the port
+registers. The chip's logic and wiring outside the block must fit within them.
 
 Because ``pass_out`` lies below ``pass_in`` bit for bit, the neighbouring lane's bus can run straight through. Its two
 stages have no reset, so ``pass_out`` is undefined for the first two cycles after power-up.
@@ -112,8 +115,12 @@ Scan
 ----
 
 ``scan_en`` is high in shift and must be low in functional operation, where ``scan_out`` is undefined. Shift runs at 100
-MHz on both clock pins. The scan ports are timed in shift with 4 ns of the 10 ns cycle outside the block on each side. The
-chains are numbered as the Interface chapter gives, which places them on the scan pins as follows:
+MHz on both clock pins. In shift every pin, the scan ports included, is timed with 4 ns of the 10 ns cycle outside the
+block on each side. In ``func`` the chains do not shift, so the scan ports carry nothing that the chip waits for within a
+core cycle. They are timed there with 200 ps outside the block (run 012), which keeps every path constrained and leaves
+the rest of the cycle to the wire over the tile rows. The chip's scan wiring must fit both budgets.
+
+The chains are numbered as the Interface chapter gives, which places them on the scan pins as follows:
 
 .. list-table::
    :header-rows: 1

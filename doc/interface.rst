@@ -205,7 +205,7 @@ For each slice s of a window, the block forms these sums over the window's beats
      - -16,256 to 16,384
      - 40
 
-L is a design parameter of 1 to 3 (2 in this release), readable in ``ID``. The sums are exact two's complement values and never
+L is a design parameter of 1 to 3 (3 in this release), readable in ``ID``. The sums are exact two's complement values and never
 overflow at W = 24.
 
 Drain and result banks

@@ -15,7 +15,8 @@ Data flow
 
 A beat is one cycle of ADC output: 64 consecutive samples of 8 bits and their 64 PAM3 decisions of 2 bits, 640 bits in
 all, aligned by the receive DSP. The block accepts a beat in every core cycle without back-pressure. The ADC delivers
-about 0.36 beats per core cycle on average, so every sample is used.
+about 0.36 beats per core cycle on average, so every sample is used. In the testbench's workload run the block accepts
+1,000 beats in every 1,000 core cycles.
 
 A beat enters on the west edge and is registered next to the pins by the ingress feeder. The feeder holds beat n until
 beat n+1 is accepted, because the products of the highest slices use samples and decisions of the next beat. It then sends
@@ -79,8 +80,8 @@ Statistics
 
 For slice s of a beat, with sample x[s] and decision d[s], the tiles sum over a window the sample (S0), the sample times
 its decision (S1), the sample times the difference of the next and the previous decisions (S2), and the sample times the
-samples one to L slices later (S3 to S(2+L)). Indices past slice 63 continue into the next beat, and index -1 is slice 63
-of the previous beat. The term ranges and stored widths are in the Interface chapter.
+samples one to L slices later (S3 to S(2+L)). L is 3 (section Cell counts). Indices past slice 63 continue into the next
+beat, and index -1 is slice 63 of the previous beat. The term ranges and stored widths are in the Interface chapter.
 
 **Offset.** A scrambled PAM3 line signal has close to zero mean over a window of thousands of beats, so the mean of a
 slice's samples is the slice's offset, and S0 divided by 2\ :sup:`W` estimates it in LSB. The offset loop drives S0 of
@@ -126,8 +127,8 @@ full window. Only ``beat_close`` loads the snapshots and starts a drain, a walk 
 a reset or after calibration is enabled never drains the tiles' unknown or partial contents.
 
 The smallest window at full rate (1,024 cycles) must hold one drain and one walk, and both must end within 768 cycles. The
-drain takes 64(3+L) cycles, 320 at L = 2 and 384 at L = 3. The walk takes at most 208 cycles without AXI writes. Together
-they take 528 cycles at L = 2 and 592 at L = 3, plus the fixed pipeline delays.
+drain takes 64(3+L) cycles, 384 at L = 3. The walk takes at most 208 cycles without AXI writes. Together they take 592
+cycles, plus the fixed pipeline delays.
 
 Statistics tile
 ---------------
@@ -153,8 +154,8 @@ tile boundary runs from a top register to a tile register, or back, with no logi
 Each accumulator holds its binary sum in every cycle and restarts in the same cycle as the window boundary, as
 ``acc = restart ? term : acc + term``. The term is registered one stage earlier, so the loop is a 40-bit adder and a
 2-to-1 select between two registers. Every slice has its own registered copies of valid, restart and close next to its
-accumulators. Synthesis would join a tile's eight equal copies into one net of about 1,400 loads, so they carry a keep
-attribute and synthesis is told to keep equal registers.
+accumulators. Synthesis would join a tile's eight equal copies into one net of about 1,750 loads at L = 3, so they carry
+a keep attribute and synthesis is told to keep equal registers.
 
 Each slice has two clock gates. One gates the accumulators with the slice's valid copy and the other gates the snapshots
 with its close copy. The term registers run on the ungated clock. The test enable of every gate is ``scan_en``.
@@ -168,7 +169,7 @@ A tile holds these flip-flops:
    * - Group
      - Per slice
      - Per tile, any L
-     - Per tile, L = 2
+     - Per tile, L = 3
    * - Valid, restart and close copies
      - 3
      - 24
@@ -176,19 +177,19 @@ A tile holds these flip-flops:
    * - Terms
      - 27 + 16L
      - 216 + 128L
-     - 472
+     - 600
    * - Accumulators
      - 99 + 40L
      - 792 + 320L
-     - 1,432
+     - 1,752
    * - Snapshots
      - 99 + 40L
      - 792 + 320L
-     - 1,432
+     - 1,752
    * - Pin registers
      -
      - 94 + 8L
-     - 110
+     - 118
    * - Drain output
      -
      - 40
@@ -196,15 +197,17 @@ A tile holds these flip-flops:
    * - Total
      -
      - 1,958 + 776L
-     - 3,510
+     - 4,286
+
+Synthesis of the tile at L = 3 gives exactly 4,286 flip-flops (run 001).
 
 Feeder and spine
 ----------------
 
-The feeder's pin registers stand within about 20 um of the ``obs_*`` pins. The feeder holds each beat until the next one
-is accepted, counts the beats of the open window, checks every accepted beat's decisions for the code 10 and keeps the
-beat and window counters. It copies W, the shifts and the loop enables when a window opens and passes the copies on when
-the window closes. It sends each beat east with ``beat_valid``, ``beat_restart`` and ``beat_close``.
+The feeder's pin registers are placed next to the ``obs_*`` pins (section West strip). The feeder holds each beat until
+the next one is accepted, counts the beats of the open window, checks every accepted beat's decisions for the code 10
+and keeps the beat and window counters. It copies W, the shifts and the loop enables when a window opens and passes the
+copies on when the window closes. It sends each beat east with ``beat_valid``, ``beat_restart`` and ``beat_close``.
 
 Each tile has its own two register stages of the beat, so that no stage drives more than one tile. The flags of these
 stages are cleared one cycle ahead of the core logic's reset, so ``beat_valid`` at the tile pins is low in every cycle in
@@ -215,10 +218,10 @@ which the core logic is in reset. The paths of the spine have these register sta
    :widths: 34 16 50
 
    * - Path
-     - Bits, L = 2
+     - Bits, L = 3
      - Stages
    * - Beat, feeder to each tile
-     - 104 a tile
+     - 112 a tile
      - Two for each tile
    * - Samples, tiles to the capture macros
      - 512
@@ -239,7 +242,7 @@ which the core logic is in reset. The paths of the spine have these register sta
      - 257
      - Stage 1 and stage 2, both in the spine below the ``pass_in`` pins
 
-With these stages no hop needs more than about 150 um of wire, even from the feeder to the far end of column 3, about 290
+With these stages no hop needs more than about 150 um of wire, even from the feeder to the far end of column 3, about 310
 um away. A tile's ``drain_sum`` is zero unless its ``drain_en`` is set, so the drain return is the OR of all eight tiles.
 The request and the return of every tile pass the same number of stages, so the reads of two tiles never meet at the OR.
 
@@ -266,9 +269,9 @@ Memories
      - Macro k holds slices 16k to 16k+15, slice 16k+i in bits 8i+7 to 8i. The address is the capture entry 0 to 255.
      - The capture buffer writes. AXI reads.
 
-Each sum takes one 64-bit word, sign-extended from 40 bits. At L = 2 bank 2 holds S4 alone. Every macro is single-port, so
-it takes one access per cycle. On the banks the drain has priority over the LMS sequencer, which has priority over AXI. On
-the capture macros a capture write has priority over an AXI read.
+Each sum takes one 64-bit word, sign-extended from 40 bits. At L = 3 bank 2 holds S4 and S5, so every bank is full.
+Every macro is single-port, so it takes one access per cycle. On the banks the drain has priority over the LMS
+sequencer, which has priority over AXI. On the capture macros a capture write has priority over an AXI read.
 
 Read data of every macro is registered in the cycle after a read, and only then, before any logic uses it. The kit's
 Verilog models of these macros OR each write into the stored word and make read data unknown after a cycle without chip
@@ -314,12 +317,17 @@ Clocks, resets and modes
 
 ``clk`` is the core clock at 1.125 GHz (888.8 ps). ``axi_clk`` is ``clk`` divided by two outside the block, and the two
 are edge-aligned at the pins. The constraints define ``axi_clk`` as a generated clock of ``clk`` at its own pin, so every
-crossing is timed as a path of one core cycle. Inside the block the AXI tree is balanced against the core tree at the east
-region's registers.
+crossing is timed as a path of one core cycle.
 
 The top's tree must reach each tile's clock pin earlier than the top's own registers by the tile's internal insertion
-delay, which the tile's Liberty view gives. A mismatch shows only in flat timing across both levels, which a script of the
-project checks.
+delay, which the tile's Liberty view gives. The top's own registers are therefore clocked late, about 375 ps after the
+pin in run 004. A mismatch shows only in flat timing across both levels, which has not been run yet. The tile's abstract
+and its Liberty views at SS, TT and FF are written from the tile's latest layout, each corner in a session of its own.
+Until the tile has a final route they come from its global route.
+
+The AXI tree is balanced against the core tree at the east region's registers. Built from its own pin it ends after 95 to
+99 ps (run 004), so after the trees are built buffers are added at the AXI root until the mean arrival at the AXI
+registers is within half a buffer of that at the register block. About 11 buffers are needed (runs 004 and 013).
 
 Each reset pin is asynchronous to its clock. It passes a two-stage ``adccal_sync`` in its own domain and is then used as a
 synchronous reset, because no ASAP7 scan flop has an asynchronous reset. The AXI slave sees the synchronized core reset
@@ -345,9 +353,15 @@ before a reset is still in flight when the core logic leaves it. The clocks must
 Every flip-flop is on a scan chain. A tile has six chains, and the top has eight of its own. The 48 tile chains reach the
 top's pins separately, with only buffers of the top between a tile's scan port and the pin. Bits 0 to 7 of ``scan_in`` and
 ``scan_out`` are the top's chains, and bit 8+6t+c is chain c of tile t. The chains of one level are balanced, so their
-lengths differ by at most one flop. At L = 2 a tile chain is about 585 flops long. A chain that passes between the two
-clock domains does so through a lockup latch, and no chain ends on the first stage of a synchronizer. Every clock gate is
-an ``adccal_clock_gate`` whose test enable is ``scan_en``, so shift reaches every gated flop.
+lengths differ by at most one flop. At L = 3 the tile's 4,286 flip-flops give chains of 714 or 715 flops, and the top's
+8,737 give chains of 1,092 or 1,093.
+
+A tile's chains are cut into west-to-east stripes. The top's chains are cut into horizontal bands, each walked from the
+east end outwards and back, so that every chain starts and ends beside its pins below the east region (run 002). A chain
+that started in the west strip, far from its pin, pulled the ingress registers away from their own pins. The 78
+``axi_clk`` flops open chain 7 of the top, which passes to its ``clk`` flops through a lockup latch. No chain ends on
+the first stage of a synchronizer. Every clock gate is an ``adccal_clock_gate`` whose test enable is ``scan_en``, so
+shift reaches every gated flop.
 
 Timing budgets
 --------------
@@ -424,12 +438,50 @@ block. The inside share is what is left of the period after the outside delay an
      - 860.6
      - ``func``
 
-Every port is driven by a ``BUFx2_ASAP7_75t_R`` and loaded with 4 fF in every mode.
+Every port is driven by a ``BUFx2_ASAP7_75t_R`` and loaded with 4 fF in every mode. The budgets of the scan ports, which
+differ by mode, are given in the Integration chapter (Scan).
 
-The one-cycle accumulator loop is the design's hardest timing. It spans 64(3+L) accumulators and 11,456 accumulator bits
-at L = 2, under the SLVT limit below. A script lists, from the signed-off top, the worst feedback path of every
+The one-cycle accumulator loop is the design's hardest timing. It spans 64(3+L) accumulators and 14,016 accumulator bits
+at L = 3, under the SLVT limit below. A script lists, from the signed-off top, the worst feedback path of every
 accumulator with its slack at SS and the Vt mix of its cells. The loop report passes when it lists every accumulator and
-no slack is negative.
+no slack is negative. It has not been produced yet.
+
+Placed timing
+~~~~~~~~~~~~~
+
+Both levels have been taken through placement, clock tree and global route. They are timed at SS with the budgets above,
+5% on-chip variation and 27 ps of setup uncertainty, with the scan flops and clock gates in place. The top is timed with
+the tile's views from its global route and with the macros' typical-only views, so its figures are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``adccal_tile`` (run 001)
+     - ``adccal`` (run 013)
+   * - Worst setup slack, placement
+     - +20.9 ps
+     - +99.6 ps
+   * - Worst setup slack, global route
+     - +11.7 ps
+     - +42.3 ps
+   * - Total negative slack, global route
+     - 0
+     - 0
+   * - Gcell edges over the router's reserve
+     - 0
+     - 5, one track each, on M2 and M4 in the spine
+   * - Gcell edges short of tracks
+     - 0
+     - 0
+   * - Worst hold slack at SS, before repair
+     - -53.7 ps
+     - -83.9 ps
+
+With the macros' clock to output taken 80 ps later than sign-off takes it, the paths from the macro outputs keep +464 ps
+at global route (run 013). They therefore keep more than the 80 ps of extra slack that the budget asks for. Hold has not
+been repaired and the FF corner has not been timed. Detailed route and DRC have not been run.
 
 Power and IR drop
 -----------------
@@ -440,14 +492,18 @@ drops of the two levels add along the path from a bump to a tile's cell, so the 
 tile takes the smaller share because its grid is short and fed from above over its whole area, while the top carries the
 whole block's current sideways to feed points 50 um apart.
 
-Tiles strap their rows on M5 and M6 and have their supply pins on M6. The top's grid is a mesh on M8 and M9 over the whole
-outline. It joins the tiles' M6 pins, and M5 and M6 straps over the top's own rows and over the macros. A macro's supply
-pins are M4 stripes across its full width at a 0.768 um pitch, so M5 straps over the macro reach every stripe. The top is
-fed at points on M9 on a 50 um bump grid, as the Integration chapter states, and not over the whole length of its straps.
+Tiles strap their rows on M5 and M6 and have their supply pins on M6. The top's grid is a mesh of 1.6 um straps on M8
+and M9 at a 12.5 um pitch over the whole outline. The tiles' M6 supply pins run east-west, as M8 does, so M7 straps of
+0.288 um at a 10.8 um pitch cross them and the top's own M6 straps and carry both up to the mesh. M5 and M6 strap the
+top's own rows and cross the macros. A macro's supply pins are M4 stripes across its full width at a 0.768 um pitch, so
+M5 straps over the macro reach every stripe.
+
+The block's supply pins are its M9 straps alone, clipped at the die edge (run 010). The top is fed at points on M9 on a
+50 um bump grid, as the Integration chapter states, and not over the whole length of its straps.
 
 For the drop analysis each 256x128 macro draws 4 mW and each 256x64 macro 2.5 mW, 23.5 mW in all. Of that, 16 mW falls in
 the capture band of 89 by 88 um, which is the densest part of the block. The power of the logic comes from the sustained
-workload simulation on the final netlist.
+workload simulation on the final netlist. Neither the power nor the drop has been computed yet.
 
 Vt mix
 ------
@@ -456,6 +512,52 @@ LVT and RVT cells may be used freely. SLVT cells may be at most 35% of the cells
 top's own cells, to stay within the retimer's leakage budget. The share is counted on placed cell instances of the level,
 with taps and fillers left out. The accumulator loops need SLVT most, and the loop report shows the mix of each.
 
+At global placement 18.6% of the tile's 18,874 cells are SLVT (run 001). The placed top uses 431 SLVT cells, 1.4% of its
+own (run 013).
+
+Cell counts
+-----------
+
+L was set to 3 from the first synthesis counts of the tile (run 000). The counts come from the flow's synthesis at the SS
+corner with LVT, RVT and SLVT cells and with every register kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Netlist
+     - Planned cells
+     - Cells
+     - Flip-flops
+   * - Tile, L = 1
+     -
+     - 10,705
+     - 2,734
+   * - Tile, L = 2
+     - 24,000
+     - 14,451
+     - 3,510
+   * - Tile, L = 3
+     -
+     - 17,974
+     - 4,286
+   * - Top's own logic, L = 3
+     - 17,000
+     - 20,160 (run 006)
+     - 8,737
+   * - Eight tiles and the top, L = 3
+     - 209,000
+     - 163,952
+     - 43,025
+
+L may be at most 3, and at L = 3 the block comes nearest the planned size, 22% under it. The tile is small because its
+arithmetic maps onto few cells. Each accumulator bit is one full-adder cell, with the restart select folded into the carry
+chain. The S1 and S2 terms are selects among x, -x, 2x, -2x and 0 rather than multipliers, because a general multiplier in
+their place missed the period by 80 ps in synthesis. Only the lag products are 8x8 multipliers. The flip-flop counts are
+those of the table in section Statistics tile. The top is 19% over its estimate. ASAP7's flops have only an inverted
+output, so most of the top's registers carry an inverter, 6,427 in all. Nothing was added to reach a size and no function
+was cut.
+
 Floorplan
 ---------
 
@@ -463,37 +565,38 @@ The tiles stand in two rows of four with a horizontal spine of top logic between
 north row MX, so every tile's pins face the spine. Column j, counted from the west, holds tile 2j in the south row and
 tile 2j+1 in the north row, so it serves slices 16j to 16j+15, the same slices as capture macro j. The west strip holds
 the observation pins and the feeder. The east region holds the seven macros, the drain, LMS, capture and AXI logic, and
-the east pins.
+the east pins. A 6 um channel separates the memories from the tile array.
 
 ::
 
           north edge: pass_in on M7 over the array
-     +-------+-----------------------------------+---------------------+------+
-     |       | tile 1 | tile 3 | tile 5 | tile 7 |    capture pairs    | free |
-     | west  |-----------------------------------|                     |      |
-     | strip |               spine               +---------------------+      |
-     |       |-----------------------------------|         logic              |
-     |       | tile 0 | tile 2 | tile 4 | tile 6 |  banks   |      logic      |
-     +-------+-----------------------------------+----------+-----------------+
+     +-------+-----------------------------------+---+---------------------+------+
+     |       | tile 1 | tile 3 | tile 5 | tile 7 |   |    capture pairs    | free |
+     | west  |-----------------------------------|   |                     |      |
+     | strip |               spine               |   +---------------------+------+
+     |       |-----------------------------------|   |            logic           |
+     |       | tile 0 | tile 2 | tile 4 | tile 6 |   |  banks   |      logic      |
+     +-------+-----------------------------------+---+----------+-----------------+
           south edge: pass_out on M7, clk and rst_n in the middle channel, scan
 
-The sizes below start from the planning estimate of 24,000 cells for a tile at L = 2 and 17,000 cells of the top's own.
-They are recomputed by the same steps from the first synthesized cell counts. Every edge is snapped to the site grid of
-0.054 by 0.27 um.
+The sizes below follow from the synthesized tile at L = 3 and are computed by the floorplan script of each level in the
+same steps. Every edge is snapped to the site grid of 0.054 by 0.27 um.
 
 Tile
 ~~~~
 
-The planning figure for cell area is 0.1125 um\ :sup:`2` a cell, so a tile of 24,000 cells has 2,700 um\ :sup:`2` of
-cells. The flip-flop count above supports it. About 3,510 scan flops of 0.3645 um\ :sup:`2` (SDFHx1, 1.35 by 0.27 um) and
-20,490 other cells of about 0.07 um\ :sup:`2` (five sites) come to 2,714 um\ :sup:`2`.
+At L = 3 the tile's synthesized cells take 2,729 um\ :sup:`2`. Every flip-flop is replaced by its scan twin right after
+the floorplan, which adds about 0.073 um\ :sup:`2` to each of the 4,286, so the core is sized for 3,041.7 um\ :sup:`2`
+(run 001). About half of that is flip-flops. The cells are fewer than planned but larger, 0.169 um\ :sup:`2` on average
+against the planning figure of 0.1125 um\ :sup:`2`. At L = 3 the area is 13% above the 2,700 um\ :sup:`2` planned for
+L = 2, so the tile is larger than the planned 68.20 by 68.58 um.
 
-At 60% utilization the core needs 2,700 / 0.6 = 4,500 um\ :sup:`2`, a square of 67.08 um. Its width is rounded up to whole
-sites (1,243 sites, 67.12 um) and its height to pairs of rows (250 rows, 67.50 um), so that the MX copies in the north row
-keep their rails in step with the south row. With a core margin of 0.54 um on each side the tile is 68.20 um wide and
-68.58 um tall. It starts at 2,700 / (67.12 x 67.50) = 59.6%.
+At 60% utilization the core needs 3,041.7 / 0.6 = 5,069.5 um\ :sup:`2`, a square of 71.20 um. Its width is rounded up to
+whole sites (1,319 sites, 71.226 um) and its height to pairs of rows (264 rows, 71.280 um), so that the MX copies in the
+north row keep their rails in step with the south row. With a core margin of 0.54 um on each side the tile is 72.306 um
+wide and 72.360 um tall (run 001). It starts at 3,041.7 / (71.226 x 71.280) = 59.9%.
 
-The tile's 164 signal pins at L = 2 are on M5 along its whole spine-facing edge, on tracks clear of the M5 straps, about
+The tile's 172 signal pins at L = 3 are on M5 along its whole spine-facing edge, on tracks clear of the M5 straps, about
 one pin in every eight M5 tracks. The slices run west to east in sample order, the shared controls and the clock sit in
 the middle, and the drain port is at the east end, towards the drain. Each scan chain starts and ends within its own sixth
 of the edge.
@@ -501,19 +604,20 @@ of the edge.
 Tile array
 ~~~~~~~~~~
 
-Tiles in a row are separated by plain channels that hold no cells and may be at most 12 um wide. The channels are 6 um, so
-the array is 4 x 68.20 + 3 x 6 = 290.81 um wide and 2 x 68.58 = 137.16 um tall. The columns start at x = 20, 94.20, 168.40
-and 242.61 um, and the middle channel is centred at x = 165.40 um.
+Tiles in a row are separated by plain channels that hold no cells and may be at most 12 um wide. The channels are 6 um,
+and the column pitch is the tile's width plus 6 um, rounded up to whole sites, 78.354 um. The array is then 3 x 78.354 +
+72.306 = 307.37 um wide and 2 x 72.360 = 144.72 um tall. The columns start at x = 20, 98.354, 176.708 and 255.062 um, the
+channels are 6.048 um wide, and the middle channel is centred at x = 173.68 um.
 
-A 6 um channel lies in the middle of the allowed range. The array's width therefore holds for any tile from 63.70 um
-(channels of 12 um) to 71.20 um (channels of 2 um) wide.
+A 6 um channel lies in the middle of the allowed range. The same array width would hold any tile from 67.84 um (channels
+of 12 um) to 75.34 um (channels of 2 um) wide.
 
 Spine
 ~~~~~
 
 Tiles block M1 to M6, and M7 is vertical, so no top net can cross a tile from west to east. Every east-west net of the top
 therefore runs in the spine or the end regions, and the spine is sized by its horizontal wiring, not by its cells. The
-flip-flops of its stages, about 2,400 or 880 um\ :sup:`2` as scan flops, fill under 10% of it.
+flip-flops of its stages, about 2,550 or 930 um\ :sup:`2` as scan flops at L = 3, fill under 10% of it.
 
 The horizontal layers are M2 (36 nm pitch), M4 (48 nm) and M6 (64 nm), which give 27.78 + 20.83 + 15.63 = 64.24 tracks per
 um of height. The busiest cuts are at the two ends of the spine. At the east end every tile's capture and drain nets leave
@@ -547,54 +651,65 @@ for the east region:
 At the west end the tiles' own copies of the beat, 8 x (24 + 8(8+L)) nets, take the place of the capture and drain nets.
 That gives 1,005 nets at L = 2 and 1,069 at L = 3, so the west end binds at L = 3.
 
-The long nets are planned at half of all horizontal tracks. The other half is left to the cells' M2 rails and pin access,
-the grid's M6 straps, vias and detours. Then 1,069 nets need 1,069 / (0.5 x 64.24) = 33.28 um, and rounded up to pairs of
-rows the spine is 33.48 um (124 rows). It has 930 M2, 697 M4 and 523 M6 tracks, 2,150 in all, of which the nets take 49.3%
-at L = 2 and 49.7% at L = 3. Congestion is judged on the global route before the outline is frozen.
+The long nets are planned at 48% of all horizontal tracks. The rest is left to the cells' M2 rails and pin access, the
+grid's M6 straps, vias and detours. Then 1,069 nets need 1,069 / (0.48 x 64.24) = 34.67 um, and rounded up to pairs of
+rows the spine is 35.10 um (130 rows). It has 975 M2, 731 M4 and 548 M6 tracks, 2,254 in all, of which the nets take 47.4%
+at the west end and 47.1% at the east end.
 
-The outline's height is 137.16 + 33.48 = 170.64 um. The spine runs from y = 68.58 to y = 102.06 um.
+At a share of one half the spine was 33.48 um, and its global route left seven gcell edges along it one track over the
+router's reserve (run 008). The share of 48% left one (run 009). In the placed top of run 013 five edges in the spine are
+one track over the reserve, on M2 and M4, and none is short of tracks.
+
+The outline's height is 144.72 + 35.10 = 179.82 um. The spine runs from y = 72.36 to y = 107.46 um.
 
 West strip
 ~~~~~~~~~~
 
-The west strip is 20 um wide, so that every ingress register lies within about 20 um of its pin. The feeder's pin and hold
-registers (about 1,300 flip-flops, 470 um\ :sup:`2` as scan flops) use a small part of the strip's 3,413 um\ :sup:`2`, so
-its width is set by the distance and not by area.
+The west strip is 20 um wide, and every register behind an observation pin must stand within 20 um of the west edge.
+These 640 registers are placed first, each in the row of its pin or the nearest free row, and fixed there, and global
+placement builds the feeder around them. The 641 pins along the 179.82 um edge need about one row each, so the registers
+stand in one or two columns within about 4.2 um of the edge (run 013). Registers that were moved into the strip after
+global placement were carried out again by the legalizer (run 009) or pushed the feeder's other logic into the mouth of
+the spine (run 012).
+
+The feeder's pin and hold registers (about 1,300 flip-flops, 470 um\ :sup:`2` as scan flops) use a small part of the
+strip's 3,596 um\ :sup:`2`, so its width is set by the distance and not by area.
 
 East region and outline
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The outline is to be about 2.5:1, with the long side east-west. At a height of 170.64 um that is 426.6 um, of which the
-west strip and the array take 310.81 um, leaving 115.8 um. The east region is set at 120 um, where the macros fit with
-room for logic beside them. The outline is then 430.81 by 170.64 um, 73,510 um\ :sup:`2`, at 2.52:1. The east region runs
-from x = 310.81 um to the east edge.
+The outline is to be about 2.5:1, with the long side east-west. At a height of 179.82 um that is 449.6 um, of which the
+west strip and the array take 327.37 um. The east region is set at 120 um, which holds a 6 um channel beside the array,
+the two capture pairs (89 um) and about 25 um of logic east of them. The outline is then 447.39 by 179.82 um, 80,450
+um\ :sup:`2`, at 2.49:1 (run 009). The east region runs from x = 327.37 um to the east edge.
 
 A 256x128 macro has all its signal pins on M4 along one long edge (west in R0) at a 0.288 um pitch, and obstructions on M1
 to M4 only. A capture pair is two such macros whose pin edges face a shared channel, the west one MY and the east one R0.
 With 2 um halos a pair is 2 + 16.72 + 2 + 3.06 + 2 + 16.72 + 2 = 44.5 um wide and 84 + 4 = 88 um tall. Two pairs one above
-the other would need at least 172 um, more than the height, so the pairs stand side by side in the north half. The capture
-band is 89 by 88 um, from the array's east edge to x = 399.81 um and from y = 82.64 um to the north edge. The 31 um of the
-band east of the pairs is free for logic and nets.
+the other would need at least 172 um, nearly the whole height, and leave no room for the banks, so the pairs stand side by
+side in the north half. The capture band is 89 by 88 um, from x = 333.34 um to x = 422.32 um and from y = 91.69 um to the
+north edge. The 25.07 um of the region east of the band are free for logic and nets.
 
-The three banks (256x64, 16.72 by 42 um) stand in a row 2 um above the south edge, under the capture columns. Bank 0 (MY)
+The three banks (256x64, 16.72 by 42 um) stand in a row at y = 2.16 um, under the first three capture columns. Bank 0 (MY)
 and bank 1 (R0) share a channel in line with the first capture channel, and bank 2 (MY) turns its pins east to the logic.
-The row is 65.22 um wide and 46 um tall with halos. The drain, LMS, capture and AXI logic stands east of the banks (54.78
-by 82.64 um), above them (65.22 by 36.64 um) and in the free part of the capture band (31 by 88 um), about 9,600
-um\ :sup:`2` in all.
+The row is 65.22 um wide and 46.16 um tall with halos. The drain, LMS, capture and AXI logic stands east of the banks
+(48.83 by 91.69 um), above them (65.22 by 45.53 um), in the free part of the capture band (25.07 by 88.13 um) and in the
+channel beside the array (5.97 by 179.82 um), about 10,700 um\ :sup:`2` in all.
 
-The spine meets the capture band over its top 19.42 um. Nets of the spine below y = 82.64 um continue into the free logic
-above the banks. Those above it run on M5 to M7 over the first capture macro, which blocks only M1 to M4, or turn into the
-free part of the band.
+The spine's east end meets the channel, and the capture band beyond it overlaps the spine's top 15.77 um (y = 91.69 to
+107.46 um). Nets of the spine below y = 91.69 um continue into the logic above the banks. Those above it turn north or
+south in the channel, or run on M5 to M7 over the capture macros, which block only M1 to M4. Without the channel, 19 of
+the 26 gcell edges over the router's reserve lay at the corner where the upper spine meets the first capture macro (run
+007). With it none lies there (run 008).
 
-The top's 17,000 cells take about 1,900 um\ :sup:`2` at the planning figure. The west strip, the spine and the free parts
-of the east region offer about 23,000 um\ :sup:`2`, so even twice that cell area fills less than 20%. The top's regions
-are set by distance, wiring and macros, not by cell area.
+At placement the top's own cells take 5,313 um\ :sup:`2`, 22.3% of the 23,821 um\ :sup:`2` of its rows (run 013). The
+top's regions are set by distance, wiring and macros, not by cell area.
 
 Macros
 ~~~~~~
 
 Macros are placed R0 or MY only. Both keep every pin at the same height, so the two macros of a pair present their buses
-in the same order across the shared channel. Coordinates are the lower-left corners of the macros in um, before snapping.
+in the same order across the shared channel. Coordinates are the lower-left corners of the macros in um, as placed.
 
 .. list-table::
    :header-rows: 1
@@ -608,45 +723,46 @@ in the same order across the shared channel. Coordinates are the lower-left corn
    * - ``u_capture0``
      - ``fakeram_256x128``
      - MY
-     - 312.81
-     - 84.64
+     - 335.340
+     - 93.690
    * - ``u_capture1``
      - ``fakeram_256x128``
      - R0
-     - 336.59
-     - 84.64
+     - 359.100
+     - 93.690
    * - ``u_capture2``
      - ``fakeram_256x128``
      - MY
-     - 357.31
-     - 84.64
+     - 379.836
+     - 93.690
    * - ``u_capture3``
      - ``fakeram_256x128``
      - R0
-     - 381.09
-     - 84.64
+     - 403.596
+     - 93.690
    * - ``u_bank0``
      - ``fakeram_256x64``
      - MY
-     - 312.81
-     - 2.00
+     - 335.340
+     - 2.160
    * - ``u_bank1``
      - ``fakeram_256x64``
      - R0
-     - 336.59
-     - 2.00
+     - 359.100
+     - 2.160
    * - ``u_bank2``
      - ``fakeram_256x64``
      - MY
-     - 357.31
-     - 2.00
+     - 379.836
+     - 2.160
 
 Hold buffers
 ~~~~~~~~~~~~
 
 The 774 macro inputs (74 on each bank and 138 on each capture macro, clocks aside) each need about 30 ps of hold padding
 at FF, about one buffer. Room for about 800 buffers (0.073 um\ :sup:`2` each, 58 um\ :sup:`2` in all) is kept next to the
-pin edges, 552 in the two capture channels and 222 in the bank channel and east of bank 2.
+pin edges, 552 in the two capture channels and 222 in the bank channel and east of bank 2. Hold has not been repaired yet,
+so the number of buffers actually needed is not known.
 
 Each capture channel has 3.06 um between halos over 84 um, 154 um\ :sup:`2` at 60%. Its pair's 256 read registers take 93
 um\ :sup:`2` and the hold buffers of its 276 inputs take 20 um\ :sup:`2`, which leaves room for about two more buffers on
@@ -668,8 +784,9 @@ Layers
      - Straps on M5 and M6, supply pins on M6
      - M5, spine-facing edge
    * - ``adccal``
-     - M2 to M7. Only M7 crosses a tile.
-     - Mesh on M8 and M9. Straps on M5 and M6 over the top's rows and the macros.
+     - M2 to M7, clock on M4 to M7. Only M7 crosses a tile.
+     - Mesh on M8 and M9, supply pins on M9 only. M7 straps down to the tiles' M6 pins and the top's M6 straps. Straps
+       on M5 and M6 over the top's rows and the macros.
      - M4 and M6 on the west and east edges, M5 and M7 on the north and south edges
    * - Macros
      - Obstruct M1 to M4
@@ -679,8 +796,9 @@ Layers
 Pins
 ~~~~
 
-The top has 1,403 signal pins. Their edges, layers and positions are listed in the Integration chapter. Each edge has
-ample room:
+The top has 1,403 signal pins. Their edges, layers and positions are listed in the Integration chapter. Pins on M7 keep
+0.6 um from the M7 straps, because the router counts a global-routing cell that holds a strap as full (run 005). Each edge
+has ample room:
 
 .. list-table::
    :header-rows: 1
@@ -691,19 +809,20 @@ ample room:
      - Room
    * - West
      - 641
-     - Alternately on M4 and M6 along the whole 170.64 um edge, one pin in every 11 M4 tracks (169.5 um) and in every 8
-       M6 tracks (163.8 um).
+     - Alternately on M4 and M6 along the whole 179.82 um edge. The 321 M4 pins are 0.528 to 0.576 um apart, one in
+       every 11 or 12 tracks, and the 320 M6 pins stand between the top's M6 straps.
    * - North
      - 257
-     - On M7, one pin in every 16 tracks (1.024 um), 263 um centred over the array.
+     - On M7 over 263 um centred over the array, 1.024 um a pin on average, on the tracks clear of the M7 straps.
    * - South
      - 372
      - ``pass_out`` is on M7 below the ``pass_in`` pins. ``clk``, ``rst_n`` and ``scan_en`` are on M5 in the middle
-       channel. Each tile's twelve scan pins are on M7 below its column, between the ``pass_out`` pins, and the top's
-       sixteen chain pins are on M5 below the east region.
+       channel. Each of the tiles' 96 scan pins is on the free M7 track nearest below the tile's own pin, between the
+       ``pass_out`` pins (run 003), and the top's sixteen chain pins are on M5 below the east region.
    * - East
      - 133
-     - On M4 and M6 within the south half, beside the AXI and LMS logic, about 1.6 pins per um.
+     - On M4 and M6 below the capture band, from y = 0.5 to 91.69 um, beside the AXI and LMS logic, about 1.5 pins
+       per um.
 
 Summary
 ~~~~~~~
@@ -713,16 +832,16 @@ Summary
    :widths: 40 60
 
    * - Item
-     - Planned size
+     - Size
    * - Tile
-     - 68.20 by 68.58 um, 59.6% utilization
+     - 72.306 by 72.360 um, sized for 60%, starting at 59.9% (run 001)
    * - Tile array
-     - 290.81 by 137.16 um, 6 um channels
+     - 307.37 by 144.72 um, 6 um channels
    * - Spine
-     - 290.81 by 33.48 um
+     - 307.37 by 35.10 um
    * - West strip
-     - 20 by 170.64 um
+     - 20 by 179.82 um
    * - East region
-     - 120 by 170.64 um, capture band 89 by 88 um
+     - 120 by 179.82 um, a 6 um channel beside the array, capture band 89 by 88 um
    * - Outline
-     - 430.81 by 170.64 um, 73,510 um\ :sup:`2`, 2.52:1
+     - 447.39 by 179.82 um, 80,450 um\ :sup:`2`, 2.49:1 (run 009)

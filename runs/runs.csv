@@ -1,4 +1,5 @@
 run,date,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2,note
+000,2026-12-19,adccal_tile,synthesis,-,-,-,-,not run,-,"L = 1, 2, 3: 10,705, 14,451 and 17,974 cells; L set to 3"
 001,2026-12-19,adccal_tile,global route,11.7,0,-53.7,0,not run,3228,"L = 3, 17,974 cells at synthesis, die 72.306 x 72.360 um; WNS is the worst setup slack; hold at SS without repair"
 002,2026-12-19,adccal,placement,-116.0,-131.9,-3.0,not run,not run,47150,"L = 2 tile; chains now start at their pins (was -129.6 ps, an ingress register pulled east by its scan input)"
 003,2026-12-19,adccal,placement,72.4,0,-3.0,not run,not run,47146,"L = 2 tile; tile chain pins straight below the tile pins"
