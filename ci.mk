@@ -1,7 +1,7 @@
 include tools/equiv.mk
 
-# add mutants once the testbench passes
-CI_FUNCTION_CHECKS := lock,design,bench
+# the bench and its mutants
+CI_FUNCTION_CHECKS := lock,design,bench,mutants
 
 CI_STEPS := top_function tile_function tile_place tile_equiv tile_early top_early tile_check
 
@@ -18,8 +18,8 @@ ci-top_function:
 ci-tile_function:
 	$(call ci_signoff,signoff/adccal_tile.toml,--only $(CI_FUNCTION_CHECKS),build/ci/tile_function)
 
-# tile through placement, and its proof
-ci-tile_place: adccal_tile-place
+# tile through placement, stopped by the placement gate, and its proof
+ci-tile_place: ci-place
 ci-tile_equiv: adccal_tile-equiv
 
 # constraints before routing
