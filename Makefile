@@ -114,3 +114,6 @@ adccal_tile-abstract: $(views.adccal)
 
 # continuous integration and equivalence
 -include ci.mk
+
+# the project's own scan and reset simulations
+-include scripts.mk

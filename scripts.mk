@@ -1,0 +1,80 @@
+include tools/sim.mk
+
+# scan shift through every chain of the newest stitched netlist
+scan_stages := 3_place 4_cts 5_grt 6_final
+scan_netlist = $(lastword $(foreach stage,$(scan_stages),$(wildcard build/$(1)/$(stage).v)))
+scan_dir := build/scan_shift
+
+# The kit ships models of its RVT cells only. Its LVT and SLVT cells have the same
+# functions, so renamed copies stand in for them.
+FLOW_HOME ?= /opt/orfs/flow
+kit_models := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v) \
+	$(FLOW_HOME)/platforms/asap7/verilog/stdcell/empty.v
+cell_models := build/sim/cells.v
+$(cell_models): $(kit_models)
+	mkdir -p $(@D)
+	for vt in R L SL; do cat $(kit_models) | sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g"; done > $@
+
+level_name.adccal_tile := tile
+level_name.adccal := top
+scan_files.adccal_tile = $(call scan_netlist,adccal_tile)
+scan_files.adccal = $(call scan_netlist,adccal_tile) $(call scan_netlist,adccal) model/fakeram_256x64.sv model/fakeram_256x128.sv
+scan_defines.adccal := TOP_LEVEL
+
+# At the top the core clock lags the AXI clock by a quarter of the shift cycle, the side on
+# which a missing lockup latch loses a bit.
+scan_plusargs.adccal := +clk_lag_ns=2.5
+
+# trace and shift: $(call scan_shift,LEVEL,NETLISTS,OUT)
+# The simulation runs even when the trace fails, so that a bad chain shows in both logs.
+scan_shift = mkdir -p $(3); start=$$(date +%s); \
+	tclsh scripts/scan_chains.tcl $(1) $(3) $(2) > $(3)/trace.log 2>&1; trace=$$?; \
+	grep -h '^FAIL' $(3)/trace.log | head -5; tail -n 1 $(3)/trace.log; \
+	$(call simulate_gates,$(scan_defines.$(1)),$(cell_models) $(2) scripts/scan_shift_tb.sv,scan_shift_tb,$$(cat $(3)/expected.txt) $(scan_plusargs.$(1))) \
+		> $(3)/shift.log 2>&1; shift=$$?; \
+	grep -h 'ERROR' $(3)/shift.log | head -5; grep -h 'SCAN SHIFT' $(3)/shift.log | tail -n 1; \
+	echo "scan shift of $(1) ($(2)): trace exit $$trace, simulation exit $$shift, $$(( $$(date +%s) - start )) s"; \
+	test $$trace -eq 0 -a $$shift -eq 0
+
+# Each copy with one scan fault must fail.
+scan_faults.adccal_tile := cut swap
+scan_faults.adccal := cut swap lockup sync
+
+define scan_rules
+.PHONY: scan-shift-$(level_name.$(1))
+scan-shift-$(level_name.$(1)): $(cell_models)
+	@$$(call scan_shift,$(1),$$(scan_files.$(1)),$(scan_dir)/$(1))
+
+.PHONY: $(foreach fault,$(scan_faults.$(1)),scan-fault-$(level_name.$(1))-$(fault))
+$(foreach fault,$(scan_faults.$(1)),scan-fault-$(level_name.$(1))-$(fault)): scan-fault-$(level_name.$(1))-%: scan-shift-$(level_name.$(1))
+	mkdir -p $(scan_dir)/faults
+	tclsh tests/cases/scan_fault.tcl $$* $(scan_dir)/$(1)/chains.txt $$(call scan_netlist,$(1)) $(scan_dir)/faults/$(1).$$*.v
+	@if ( $$(call scan_shift,$(1),$$(patsubst $$(call scan_netlist,$(1)),$(scan_dir)/faults/$(1).$$*.v,$$(scan_files.$(1))),$(scan_dir)/faults/$(1).$$*) ); \
+		then echo "scan fault $$* at $(1): not found"; exit 1; else echo "scan fault $$* at $(1): found"; fi
+endef
+$(foreach level,adccal_tile adccal,$(eval $(call scan_rules,$(level))))
+
+.PHONY: scan-shift scan-shift-faults
+scan-shift: scan-shift-tile scan-shift-top
+scan-shift-faults: $(foreach level,adccal_tile adccal,$(foreach fault,$(scan_faults.$(level)),scan-fault-$(level_name.$(level))-$(fault)))
+
+# four-state simulation of the RTL through both resets, with traffic and AXI accesses
+reset_dir := build/reset_sim
+reset_files = $(call rtl_files,design.json) model/fakeram_256x64.sv model/fakeram_256x128.sv $(cell_models) scripts/reset_sim_tb.sv
+
+# run: $(call reset_sim,FILES,LOG)
+reset_sim = mkdir -p $(dir $(2)); start=$$(date +%s); \
+	$(call simulate,,$(1),reset_sim_tb,) > $(2) 2>&1; status=$$?; \
+	grep -h 'ERROR' $(2) | head -5; grep -h 'core cycles checked\|RESET SIM' $(2) | tail -n 2; \
+	echo "reset simulation: exit $$status, $$(( $$(date +%s) - start )) s"; \
+	test $$status -eq 0
+
+.PHONY: reset-sim reset-sim-fault
+reset-sim: $(cell_models)
+	@$(call reset_sim,$(reset_files),$(reset_dir)/reset_sim.log)
+
+# A copy of the AXI slave whose write response valid has lost its reset must fail.
+reset-sim-fault: $(cell_models)
+	tclsh tests/cases/drop_reset.tcl rtl/adccal_axi.sv $(reset_dir)/fault/adccal_axi.sv s_axi_bvalid
+	@if ( $(call reset_sim,$(patsubst rtl/adccal_axi.sv,$(reset_dir)/fault/adccal_axi.sv,$(reset_files)),$(reset_dir)/fault/reset_sim.log) ); \
+		then echo "reset simulation fault: not found"; exit 1; else echo "reset simulation fault: found"; fi

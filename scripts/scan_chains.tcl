@@ -1,0 +1,334 @@
+# tclsh scripts/scan_chains.tcl LEVEL OUT NETLIST [NETLIST..]
+# Traces every scan chain of LEVEL from its scan_out pin back to its scan_in pin, through
+# buffers, inverters, scan flops, lockup latches and hardened blocks whose netlists are given.
+# Writes OUT/chains.txt and the plusargs OUT/expected.txt, with each chain's length and
+# polarity, for the testbench.
+package require json
+
+lassign $argv level out
+set netlists [lrange $argv 2 end]
+source flow/$level/setup.tcl
+set design [json::json2dict [read [open [expr {$level eq "adccal" ? "design.json" : "designs/$level.json"}]]]]
+
+set resets {}
+if {[dict get $design reset] ne "null"} { lappend resets [dict get [dict get $design reset] port] }
+if {[dict exists $design more_resets]} {
+    foreach reset [dict get $design more_resets] { lappend resets [dict get $reset port] }
+}
+
+# netlist reading
+proc bit_name {text} {
+    set text [string trim $text]
+    if {[string index $text 0] eq "\\"} { set text [string range $text 1 end] }
+    regsub -all {\s+} $text {} text
+    return $text
+}
+
+proc expand {module text} {
+    set text [string trim $text]
+    if {[string index $text 0] eq "\{"} {
+        set bits {}
+        foreach part [split [string range $text 1 end-1] ,] { lappend bits [bit_name $part] }
+        return $bits
+    }
+    set name [bit_name $text]
+    if {[dict exists $::ranges $module $name]} {
+        lassign [dict get $::ranges $module $name] high low
+        return [lmap index [range_bits $high $low] { format "%s\[%d\]" $name $index }]
+    }
+    return [list $name]
+}
+
+proc range_bits {high low} {
+    set bits {}
+    set step [expr {$high >= $low ? -1 : 1}]
+    for {set index $high} {$index != $low + $step} {incr index $step} { lappend bits $index }
+    return $bits
+}
+
+set ranges {}
+set directions {}
+set instances {}
+set aliases {}
+foreach netlist $netlists {
+    set file [open $netlist]
+    set statements [split [read $file] ";"]
+    close $file
+    foreach statement $statements {
+        set statement [string trim $statement]
+        if {[regexp {^(?:endmodule\s*)?module\s+(\S+)\s*\(} $statement -> module]} continue
+        if {[regexp {^(input|output)\s+(?:\[(\d+):(\d+)\]\s*)?(\S+)$} $statement -> direction high low name]} {
+            if {$high ne ""} {
+                dict set ranges $module $name [list $high $low]
+                foreach index [range_bits $high $low] { dict set directions $module "$name\[$index\]" $direction }
+            } else {
+                dict set directions $module $name $direction
+            }
+            continue
+        }
+        if {[regexp {^wire\s+\[(\d+):(\d+)\]\s*(\S+)$} $statement -> high low name]} {
+            dict set ranges $module $name [list $high $low]
+            continue
+        }
+        if {[regexp {^assign\s+(.+?)\s*=\s*(.+)$} $statement -> left right]} {
+            foreach bit [expand $module $left] source [expand $module $right] { dict set aliases $module $bit $source }
+            continue
+        }
+        if {[regexp {^(\S+)\s+(\\\S+|\S+)\s*\((.*)\)$} $statement -> cell name body]} {
+            set pins {}
+            foreach {- pin text} [regexp -all -inline {\.(\w+)\(([^()]*)\)} $body] {
+                set bits [expand $module $text]
+                if {[llength $bits] == 1} {
+                    dict set pins $pin [lindex $bits 0]
+                } else {
+                    foreach bit $bits index [range_bits [expr {[llength $bits] - 1}] 0] { dict set pins "$pin\[$index\]" $bit }
+                }
+            }
+            dict set instances $module [bit_name $name] [list $cell $pins]
+        }
+    }
+}
+if {![dict exists $instances $level]} { error "no module $level in $netlists" }
+
+# drivers: cell outputs, and the outputs of modules that were read
+set drivers {}
+dict for {module insts} $instances {
+    dict for {name item} $insts {
+        lassign $item cell pins
+        dict for {pin net} $pins {
+            if {[dict exists $directions $cell]} {
+                set output [expr {[dict exists $directions $cell $pin] && [dict get $directions $cell $pin] eq "output"}]
+            } else {
+                set output [expr {$pin in {Y Q QN GCLK CON SN}}]
+            }
+            if {$output} { dict set drivers $module $net [list $name $pin] }
+        }
+    }
+}
+
+proc driver {module net} {
+    while {[dict exists $::aliases $module $net]} { set net [dict get $::aliases $module $net] }
+    if {[dict exists $::drivers $module $net]} { return [dict get $::drivers $module $net] }
+    if {[dict exists $::directions $module $net] && [dict get $::directions $module $net] eq "input"} {
+        return [list "" $net]
+    }
+    return {}
+}
+
+proc input_net {module name pin} {
+    set pins [lindex [dict get $::instances $module $name] 1]
+    if {![dict exists $pins $pin]} { return "" }
+    dict get $pins $pin
+}
+
+proc cell_of {module name} { lindex [dict get $::instances $module $name] 0 }
+
+# clock port behind a clock pin, through the tree and its gates
+proc clock_root {module net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        lassign [driver $module $net] name pin
+        if {$name eq ""} { return $pin }
+        set cell [cell_of $module $name]
+        switch -regexp -- $cell {
+            {^(BUF|HB|INV|CKINV)} { set net [input_net $module $name A] }
+            {^ICG} { set net [input_net $module $name CLK] }
+            default { return "" }
+        }
+    }
+    return ""
+}
+
+# what a flop's data pin comes from, through buffers: a port or a flop
+proc data_source {module flop} {
+    set net [input_net $module $flop D]
+    for {set depth 0} {$depth < 64} {incr depth} {
+        lassign [driver $module $net] name pin
+        if {$name eq ""} { return [list port $pin] }
+        set cell [cell_of $module $name]
+        if {[regexp {^(BUF|HB|INV)} $cell]} { set net [input_net $module $name A]; continue }
+        if {[regexp {^(SDF|DFF)} $cell]} { return [list flop $name] }
+        return [list logic $name]
+    }
+    return {}
+}
+
+# One chain, listed from its scan input on as {kind name clock}, kind being flop or latch.
+# A hardened block's chain is spliced in with its instance path.
+proc trace {module chain} {
+    set key [list $module $chain]
+    if {[dict exists $::traced $key]} { return [dict get $::traced $key] }
+    set net "$::scan_out_port\[$chain\]"
+    set items {}
+    set inverted 0
+    set fault ""
+    set seen {}
+    while 1 {
+        lassign [driver $module $net] name pin
+        if {$name eq "" && $pin eq ""} {
+            set fault "broken at net $net, which nothing drives"
+            break
+        }
+        if {$name eq ""} {
+            set fault [expr {$pin eq "$::scan_in_port\[$chain\]" ? "" : "reaches port $pin, not $::scan_in_port\[$chain\]"}]
+            break
+        }
+        if {[dict exists $seen $name]} {
+            set fault "loops at $name"
+            break
+        }
+        dict set seen $name 1
+        set cell [cell_of $module $name]
+        switch -regexp -- $cell {
+            {^(BUF|HB)} { set net [input_net $module $name A] }
+            {^INV} { set inverted [expr {!$inverted}]; set net [input_net $module $name A] }
+            {^SDFH} {
+                lappend items [list flop $name [clock_root $module [input_net $module $name CLK]]]
+                set inverted [expr {!$inverted}]
+                set net [input_net $module $name SI]
+            }
+            {^DLL} {
+                lappend items [list latch $name [clock_root $module [input_net $module $name CLK]]]
+                set net [input_net $module $name D]
+            }
+            default {
+                if {[dict exists $::instances $cell] && [regexp "^$::scan_out_port\\\[(\\d+)\\\]$" $pin -> inner]} {
+                    lassign [trace $cell $inner] inner_items inner_inverted inner_fault
+                    if {$inner_fault ne ""} {
+                        set fault "passes $name, whose chain $inner $inner_fault"
+                        break
+                    }
+                    set clocks {}
+                    foreach item $inner_items {
+                        lassign $item kind inner_name clock
+                        set port_net [input_net $module $name $clock]
+                        lappend clocks [list $kind $name/$inner_name [clock_root $module $port_net]]
+                    }
+                    set items [concat $items [lreverse $clocks]]
+                    set inverted [expr {$inverted ^ $inner_inverted}]
+                    dict lappend ::passes [list $module $chain] [list $name $inner]
+                    set net [input_net $module $name "$::scan_in_port\[$inner\]"]
+                } else {
+                    set fault "broken at $cell $name pin $pin, which is no chain element"
+                    break
+                }
+            }
+        }
+        if {$net eq ""} {
+            set fault "broken at $name, whose chain input is not connected"
+            break
+        }
+    }
+    set result [list [lreverse $items] $inverted $fault]
+    dict set ::traced $key $result
+    return $result
+}
+
+set traced {}
+set passes {}
+set failures 0
+proc verdict {ok text} {
+    puts "[expr {$ok ? "PASS" : "FAIL"}] $text"
+    if {!$ok} { incr ::failures }
+}
+
+# chains of the level: its own first, then those of its tiles
+set tiles [llength [lmap {name item} [dict get $instances $level] { expr {[lindex $item 0] eq "adccal_tile" ? $name : [continue]} }]]
+if {$tiles && ![info exists tile_scan_chains]} { error "$level holds tiles, but its setup gives no tile_scan_chains" }
+set chains [expr {$scan_chains + ($tiles ? $tiles * $tile_scan_chains : 0)}]
+set own_lengths {}
+set tile_lengths {}
+set on_chain {}
+file mkdir $out
+set table [open $out/chains.txt w]
+set expect [open $out/expected.txt w]
+puts $expect "+chains=$chains"
+for {set chain 0} {$chain < $chains} {incr chain} {
+    lassign [trace $level $chain] items inverted fault
+    set flops [lmap item $items { expr {[lindex $item 0] eq "flop" ? [lindex $item 1] : [continue]} }]
+    set length [llength $flops]
+    foreach flop $flops { dict incr on_chain $flop }
+
+    # clocks along the chain, with the lockup latch that each change of clock needs
+    set domains {}
+    set previous ""
+    set latch ""
+    foreach item $items {
+        lassign $item kind name clock
+        if {$clock eq ""} { set fault "no clock port reaches $name"; break }
+        if {$kind eq "latch"} { set latch $clock; continue }
+        if {$previous ne "" && $clock ne $previous && $latch ne $previous} {
+            set fault "passes from $previous to $clock at $name without a lockup latch on $previous"
+            break
+        }
+        if {$clock ne $previous} { lappend domains $clock }
+        set previous $clock
+        set latch ""
+    }
+
+    # A chain must not end on a synchronizer's first stage.
+    if {$fault eq "" && $length} {
+        set last [lindex $flops end]
+        set path [split $last /]
+        set module [expr {[llength $path] > 1 ? [cell_of $level [lindex $path 0]] : $level}]
+        set source [data_source $module [lindex $path end]]
+        set first_stage [regexp $scan_last_excluded [lindex $path end]]
+        if {[lindex $source 0] eq "port" && [lindex $source 1] in $resets} { set first_stage 1 }
+        if {[lindex $source 0] eq "flop" && [llength $path] == 1} {
+            set from [clock_root $level [input_net $level [lindex $source 1] CLK]]
+            if {$from ne [lindex $items end 2]} { set first_stage 1 }
+        }
+        if {$first_stage} { set fault "ends on $last, a synchronizer's first stage" }
+    }
+
+    # The chains of a tile must come out on the top's pins that the integration notes give.
+    if {$chain >= $scan_chains && $fault eq ""} {
+        set index [expr {$chain - $scan_chains}]
+        set wanted [list [list "u_tile[expr {$index / $tile_scan_chains}]" [expr {$index % $tile_scan_chains}]]]
+        set found [expr {[dict exists $passes [list $level $chain]] ? [dict get $passes [list $level $chain]] : {}}]
+        if {$found ne $wanted} { set fault "passes [expr {$found eq "" ? "no tile" : $found}], not $wanted" }
+    }
+
+    if {$chain < $scan_chains} { lappend own_lengths $length } else { lappend tile_lengths $length }
+    verdict [expr {$fault eq ""}] "chain $chain: $length flops on [join $domains {, }][expr {$inverted ? ", inverting" : ""}][expr {$fault eq "" ? "" : ", $fault"}]"
+    puts $table [format "%-3d %5d %d %-16s %s %s" $chain $length $inverted [join $domains ,] \
+        [lindex $flops 0] [lindex $flops end]]
+    puts $expect "+length_$chain=$length +invert_$chain=$inverted"
+}
+close $table
+close $expect
+
+# every scan flop on exactly one chain, and each group balanced to one flop
+set flops {}
+dict for {module insts} $instances {
+    dict for {name item} $insts {
+        if {[string match SDFH* [lindex $item 0]]} { dict lappend flops $module $name }
+    }
+}
+set plain {}
+dict for {name item} [dict get $instances $level] {
+    if {[string match DFF* [lindex $item 0]]} { lappend plain $name }
+}
+verdict [expr {![llength $plain]}] "[llength $plain] flops in $level without a scan twin[expr {[llength $plain] ? " ([lrange $plain 0 4])" : ""}]"
+set outside {}
+set twice {}
+foreach flop [dict get $flops $level] {
+    if {![dict exists $on_chain $flop]} { lappend outside $flop } elseif {[dict get $on_chain $flop] > 1} { lappend twice $flop }
+}
+verdict [expr {![llength $outside] && ![llength $twice]}] \
+    "[llength [dict get $flops $level]] scan flops in $level, [llength $outside] outside every chain[expr {[llength $outside] ? " ([lrange $outside 0 4])" : ""}], [llength $twice] on two"
+foreach group {own_lengths tile_lengths} {
+    set lengths [set $group]
+    if {![llength $lengths]} continue
+    set sorted [lsort -integer $lengths]
+    set spread [expr {[lindex $sorted end] - [lindex $sorted 0]}]
+    set what [expr {$group eq "own_lengths" ? "chains of $level" : "tile chains"}]
+    verdict [expr {$spread <= 1}] "[llength $lengths] $what, [lindex $sorted 0] to [lindex $sorted end] flops, spread $spread, at most 1"
+}
+if {[llength $tile_lengths]} {
+    set tile_flops [llength [dict get $flops adccal_tile]]
+    set total [tcl::mathop::+ {*}$tile_lengths]
+    verdict [expr {$total == $tiles * $tile_flops}] "tile chains hold $total flops, $tiles tiles of $tile_flops"
+}
+
+puts [expr {$failures ? "SCAN TRACE FAIL ($failures)" : "SCAN TRACE PASS"}]
+exit [expr {$failures ? 1 : 0}]
