@@ -104,3 +104,11 @@ sources.VSS = [
     ["M9", 153.0, 150.0], ["M9", 203.0, 150.0], ["M9", 253.0, 150.0],
     ["M9", 303.0, 150.0], ["M9", 353.0, 150.0], ["M9", 403.0, 150.0],
 ]
+
+# The queue holds corrections between the bank read and the code update. A pop stops only in
+# the one core cycle of an AXI code write, which comes at most once per AXI transaction, so
+# the queue never reaches its eighth entry (at most four were seen in the collide run).
+[[coverage.exclude]]
+module = "adccal_lms"
+text = ["shift_valid & queue_slot == 4'(DEPTH - 1)"]
+reason = "a pop stops only in the single core cycle of an AXI code write, which comes at most once per AXI transaction, so the correction queue never reaches its eighth entry"
