@@ -56,7 +56,7 @@ Bench runs are plusargs of the top-level testbench. All ten of them pass in the 
        registered only in the cycle after a read.
      - ``+test=workload`` and ``+test=capture``, with at least three windows and two captures to the same addresses, and
        the four-state reset simulation
-     - Passes in ``+test=workload`` and ``+test=capture``. The four-state reset simulation has not been run.
+     - Passes in ``+test=workload`` and ``+test=capture``. The four-state reset simulation (``make reset-sim``) passes with no unknown control output.
    * - R5
      - The ready outputs come from ``axi_clk`` flops to meet the 890 ps output budget, so they reacted to the synchronized
        core reset only at the next AXI edge, one or two core cycles after the core logic had entered reset. A master
