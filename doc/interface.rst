@@ -123,7 +123,8 @@ Clocks and resets
 pins. Both reset pins are synchronized inside the block by two flip-flops in their own domain, so assertion and release both
 take effect a few cycles after the pin changes. Either reset must be held low for at least 16 core cycles. Count the first edge
 of ``clk`` at which ``rst_n`` is sampled high as edge 1. The core logic leaves reset after edge 4, and a beat is accepted from
-edge 5 on. Both resets must be applied after power-up.
+edge 5 on. Both resets must be applied after power-up, and the outputs are not defined until the reset has reached the
+logic behind them.
 
 A core reset alone (``rst_n`` low, ``axi_rst_n`` high):
 

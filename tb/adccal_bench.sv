@@ -488,7 +488,9 @@ package adccal_bench_pkg;
         if (bus.obs_valid && core_live(bus.cycle))
           log.add(bus.obs_sample, bus.obs_decision, bus.cycle);
 
-        if (bus.trim_strobe === 1'b1) begin
+        // Until the first reset reaches the core logic the outputs are not defined, and gate-level
+        // runs start from random states, so the port is judged only after that.
+        if (bus.trim_strobe === 1'b1 && (core_release_edge > core_fall_edge || bus.cycle > core_fall_edge + CORE_ENTRY)) begin
           trim_event entry;
           if (trim_quiet(bus.cycle))
             fail("trim_strobe is high while the core logic is in reset");
