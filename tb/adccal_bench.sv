@@ -1156,7 +1156,9 @@ package adccal_bench_pkg;
       bus.axi_rst_n = 0;
       core_fall_edge = 0;
       axi_fall_edge = 0;
-      irq_quiet_from = 0;
+
+      // the irq flop starts unknown and is cleared once both resets pass their synchronizers
+      irq_quiet_from = 10;
       repeat (24)
         @(negedge bus.clk);
       bus.rst_n = 1;
