@@ -18,3 +18,8 @@ EQUIVALENCE := eqcheck --config
 
 # versions, for the stage stamps
 TOOL_VERSIONS := $(shell gatesyn --version 2>&1 | head -1; laypnr --version 2>&1 | head -1)
+
+# flat timing and parasitic estimates: $(TIMING) LOG SCRIPT, with fewer threads, as they run
+# beside other jobs
+TIMING_THREADS := 4
+TIMING = laypnr -exit -no_splash -threads $(TIMING_THREADS) -log
