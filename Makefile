@@ -117,3 +117,6 @@ adccal_tile-abstract: $(views.adccal)
 
 # the project's own scan and reset simulations
 -include scripts.mk
+
+# flat timing across the levels and the accumulator loop report
+-include timing.mk
