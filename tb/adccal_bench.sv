@@ -551,7 +551,8 @@ package adccal_bench_pkg;
         bit ambiguous = 0;
         int enabled;
         @(posedge bus.axi_clk);
-        if (bus.irq === 1'b1 && irq_previous !== 1'b1) begin
+        // a rise before both resets have cleared the irq flop after power-up is its start state
+        if (bus.irq === 1'b1 && irq_previous !== 1'b1 && bus.cycle >= 10) begin
           irq_rises++;
           irq_rise_edge.push_back(bus.cycle);
         end
