@@ -1,7 +1,7 @@
 include tools/equiv.mk
 
-# the bench and its mutants
-CI_FUNCTION_CHECKS := lock,design,bench,mutants
+# the bench, its mutants and, from the RTL freeze on, coverage
+CI_FUNCTION_CHECKS := lock,design,bench,mutants,coverage
 
 CI_STEPS := top_function tile_function tile_place tile_equiv tile_early top_early tile_check
 
