@@ -12,6 +12,23 @@ early_out.adccal_tile := build/signoff_early_tile
 early_out.adccal := build/signoff_early_top
 views.adccal := build/adccal_tile/adccal_tile.lef build/adccal_tile/adccal_tile_ss.lib build/adccal_tile/adccal_tile_tt.lib build/adccal_tile/adccal_tile_ff.lib
 
+# GDS streaming and sign-off
+STREAM := klayout -zz
+SIGNOFF_OPTIONS ?=
+
+# the slow and fast corners, loaded together for hold repair and the final timing
+REPAIR_CORNERS := SS FF
+
+# a kit or setup value of a level: $(call kit_query,LEVEL,TCL)
+kit_query = $(shell printf '%s\n' 'source flow/lib/kit.tcl' 'source flow/$(1)/setup.tcl' 'puts $(2)' | tclsh)
+
+# LEF and GDS files that the stream reads
+stream_lefs = $(call kit_query,$(1),[concat $$kit_tech_lef [kit_cell_lefs $$vts] [lmap name $$macros {kit_macro_lef $$name}] [lmap name $$hard_blocks {file normalize build/$$name/$$name.lef}]])
+stream_gds = $(call kit_query,$(1),[kit_cell_gds $$vts])
+
+# the tile's GDS goes into the top's
+gds_blocks.adccal := build/adccal_tile/6_final.gds
+
 rtl_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1) 2>/dev/null)
 
 # A stage runs again only when the hash of its inputs, or its command, changes. The stamp
@@ -67,13 +84,57 @@ build/$(1)/layout.png: build/$(1)/picture.stamp
 	LEVEL=$(1) BUILD=build/$(1) QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $$(THREADS) \
 		-log build/$(1)/picture.log flow/lib/picture.tcl > /dev/null
 
+# hold repair, with the slow and fast corners loaded
+build/$(1)/5_hold.stamp: build/$(1)/5_grt.odb FORCE
+	$$(call stamp,$$< $$($(1)_setup) flow/lib/hold.tcl,$$(LAYOUT) $$(TOOL_VERSIONS) $$(REPAIR_CORNERS))
+build/$(1)/5_hold.odb: build/$(1)/5_hold.stamp
+	CORNERS="$$(REPAIR_CORNERS)" LEVEL=$(1) BUILD=build/$(1) $$(LAYOUT) build/$(1)/5_hold.log flow/lib/hold.tcl > /dev/null
+
+# detailed route
+build/$(1)/6_route.stamp: build/$(1)/5_hold.odb FORCE
+	$$(call stamp,$$< $$($(1)_setup) flow/lib/detail_route.tcl,$$(LAYOUT) $$(TOOL_VERSIONS))
+build/$(1)/6_route.odb: build/$(1)/6_route.stamp
+	LEVEL=$(1) BUILD=build/$(1) $$(LAYOUT) build/$(1)/6_route.log flow/lib/detail_route.tcl > /dev/null
+
+# fill, final database, netlist and parasitics
+build/$(1)/6_final.stamp: build/$(1)/6_route.odb FORCE
+	$$(call stamp,$$< $$($(1)_setup) flow/lib/final.tcl,$$(LAYOUT) $$(TOOL_VERSIONS) $$(REPAIR_CORNERS))
+build/$(1)/6_final.odb: build/$(1)/6_final.stamp
+	CORNERS="$$(REPAIR_CORNERS)" LEVEL=$(1) BUILD=build/$(1) $$(LAYOUT) build/$(1)/6_final.log flow/lib/final.tcl > /dev/null
+
+# GDS, streamed by KLayout with the kit's layer map and the cells kept as instances
+build/$(1)/gds.stamp: build/$(1)/6_final.odb $$(gds_blocks.$(1)) FORCE
+	$$(call stamp,build/$(1)/6_final.def flow/lib/stream.py $$(gds_blocks.$(1)) $$($(1)_setup),$$(STREAM))
+build/$(1)/6_final.gds: build/$(1)/gds.stamp
+	$$(STREAM) -r flow/lib/stream.py -rd tech=$$(call kit_query,$(1),$$$$kit_layer_map) \
+		-rd lefs="$$(call stream_lefs,$(1))" -rd gds="$$(call stream_gds,$(1))" -rd blocks="$$(gds_blocks.$(1))" \
+		-rd def_file=build/$(1)/6_final.def -rd top=$(1) -rd out=$$@ -rd empty='fakeram.*' \
+		> build/$(1)/gds.log 2>&1 || { tail -20 build/$(1)/gds.log; exit 1; }
+
+# small picture of the routed layout
+build/$(1)/routed_small.png: build/$(1)/6_final.odb
+	mkdir -p build/$(1)/routed
+	LEVEL=$(1) BUILD=build/$(1)/routed DEF=build/$(1)/6_final.def LAYOUT_ONLY=1 QT_QPA_PLATFORM=offscreen \
+		openroad -exit -no_splash -threads $$(THREADS) -log build/$(1)/routed/picture.log flow/lib/picture.tcl > /dev/null
+	cp build/$(1)/routed/layout_small.png $$@
+
 .PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-grt $(1)-picture $(1)-check $(1)-early
+.PHONY: $(1)-hold $(1)-route $(1)-final $(1)-gds $(1)-routed-picture $(1)-signoff
 $(1)-synth: build/$(1)/1_synth.v
 $(1)-floorplan: build/$(1)/2_floorplan.odb
 $(1)-place: build/$(1)/3_place.odb
 $(1)-cts: build/$(1)/4_cts.odb
 $(1)-grt: build/$(1)/5_grt.odb
 $(1)-picture: build/$(1)/layout.png
+$(1)-hold: build/$(1)/5_hold.odb
+$(1)-route: build/$(1)/6_route.odb
+$(1)-final: build/$(1)/6_final.odb
+$(1)-gds: build/$(1)/6_final.gds
+$(1)-routed-picture: build/$(1)/routed_small.png
+
+# the whole sign-off of the level
+$(1)-signoff: build/$(1)/6_final.gds
+	signoff run signoff/$(1).toml $$(SIGNOFF_OPTIONS) --out build/signoff/$(1)
 
 # the project's own floorplan and scan check, on the placed design
 $(1)-check: build/$(1)/3_place.odb scripts/check_layout.tcl
@@ -94,15 +155,15 @@ ci-place: build/adccal_tile/3_place.odb flow/lib/check_place.tcl
 	LEVEL=adccal_tile BUILD=build/adccal_tile $(LAYOUT) build/adccal_tile/check_place.log flow/lib/check_place.tcl
 
 .PHONY: tile top clean-tile
-tile: adccal_tile-grt adccal_tile-picture adccal_tile-check adccal_tile-abstract
-top: adccal-grt adccal-picture adccal-check
+tile: adccal_tile-gds adccal_tile-picture adccal_tile-routed-picture adccal_tile-check adccal_tile-abstract
+top: adccal-gds adccal-picture adccal-routed-picture adccal-check
 
 clean-tile:
 	rm -rf build/adccal_tile
 
 # views of the tile for the top, each corner's timing in a session of its own
-build/adccal_tile/abstract.stamp: build/adccal_tile/5_grt.odb FORCE
-	$(call stamp,$< $(adccal_tile_setup) flow/lib/abstract.tcl,$(LAYOUT) $(TOOL_VERSIONS))
+build/adccal_tile/abstract.stamp: build/adccal_tile/6_final.odb FORCE
+	$(call stamp,$< build/adccal_tile/6_final.spef $(adccal_tile_setup) flow/lib/abstract.tcl,$(LAYOUT) $(TOOL_VERSIONS))
 build/adccal_tile/adccal_tile.lef build/adccal_tile/adccal_tile_ss.lib &: build/adccal_tile/abstract.stamp
 	CORNER=SS LEVEL=adccal_tile BUILD=build/adccal_tile $(LAYOUT) build/adccal_tile/abstract_ss.log flow/lib/abstract.tcl > /dev/null
 build/adccal_tile/adccal_tile_tt.lib: build/adccal_tile/adccal_tile_ss.lib

@@ -13,3 +13,6 @@ run,date,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2,n
 011,2026-12-20,adccal,placement,-,-,-,-,not run,-,"layout check and placement gate fail on tests/cases/adccal_bad_layout.def (18 and 27 faults)"
 012,2026-12-20,adccal,global route,30.8,0,-64.2,"99 edges over the reserve, 75 short",not run,55852,"scan pins 200 ps outside in func and budgets for sign-off; registers moved after placement jam the spine mouth"
 013,2026-12-20,adccal,global route,42.3,0,-83.9,5 edges over the reserve,not run,55637,"observation registers placed at their pins first; layout check passed; early sign-off PARTIAL"
+014,2026-12-20,both,function,-,-,-,-,-,-,"mutants: tile 30 of 30 and 20 of 20 after the gaps run read every sum, top passed with 3 survivors"
+016,2026-12-20,adccal_tile,GDS,28.3,0,8.1,0,0,3304,"sign-off slacks (setup SS, hold FF); 981 hold buffers; sign-off FAIL on gatesim alone, from the all-ones start"
+017,2026-12-20,adccal,GDS,57.2,0,2.3,5 edges over the reserve,0,56288,"sign-off slacks (setup SS, hold FF); 8,598 hold buffers, 103 of them right before memory and tile inputs; tiles and memories on their pin tracks; sign-off FAIL on structure, ir (VSS 3.19%) and levels"

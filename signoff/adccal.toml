@@ -71,12 +71,6 @@ from = ["rst_n", "axi_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each through a two-stage synchronizer in its own clock domain"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "axi_rst_n"]
-modes = ["shift"]
-reason = "the tester holds both reset pins high while the chains shift"
-
 # The block is fed at bumps on M9, each rail's 50 um apart and the two rails offset by half
 # a step, as the integration notes assume.
 [power]
@@ -112,3 +106,16 @@ sources.VSS = [
 module = "adccal_lms"
 text = ["shift_valid & queue_slot == 4'(DEPTH - 1)"]
 reason = "a pop stops only in the single core cycle of an AXI code write, which comes at most once per AXI transaction, so the correction queue never reaches its eighth entry"
+
+# The slave answers only OKAY and SLVERR, so bit 0 of each response is tied low.
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "responses are OKAY or SLVERR only, whose bit 0 is 0"
+
+# Addresses are word addresses, byte strobes are ignored, and no register has a field in
+# these data bits, as the interface chapter states.
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_wstrb", "s_axi_wdata[7]", "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "address bits 1 and 0 and the byte strobes are ignored, and no register has a field in data bits 7, 14, 15 or 22 to 31"

@@ -11,6 +11,7 @@ proc instances_of {master_name} {
     lsort -dictionary $found
 }
 
+proc gcd {a b} { expr {$b == 0 ? $a : [gcd $b [expr {$a % $b}]]} }
 proc snap {value step} { expr {round(floor($value / $step + 1e-6)) * $step} }
 proc snap_up {value step} { expr {round(ceil($value / $step - 1e-6)) * $step} }
 
@@ -52,9 +53,20 @@ puts [format "floorplan: spine nets %d at the west end and %d at the east end, %
 # die, so the tiles stand flush with the north and south edges.
 lassign [size_of adccal_tile] tile_width tile_height
 set columns [expr {($tiles + 1) / 2}]
-set column_pitch [snap_up [expr {$tile_width + $tile_channel}] 0.054]
+
+# Tiles stand on the common grid of the sites and of the tiles' pin layer, so that their
+# pins lie on the top's tracks, where the router can reach them.
+foreach lib [[ord::get_db] getLibs] {
+    set site [$lib findSite $kit_site]
+    if {$site ne "NULL"} break
+}
+set site_width [$site getWidth]
+set tile_pin_pitch [[$tech findLayer $tile_pin_layer] getPitch]
+set tile_grid [expr {double($site_width * $tile_pin_pitch / [gcd $site_width $tile_pin_pitch]) / $dbu}]
+set column_pitch [snap_up [expr {$tile_width + $tile_channel}] $tile_grid]
+set array_x [snap_up $west_strip $tile_grid]
 set array_width [expr {($columns - 1) * $column_pitch + $tile_width}]
-set die_width [snap_up [expr {$west_strip + $array_width + $east_region}] 0.054]
+set die_width [snap_up [expr {$array_x + $array_width + $east_region}] 0.054]
 set die_height [expr {2 * $tile_height + $spine_height}]
 puts [format "floorplan: tile %.3f x %.3f um, array %.2f um, die %.3f x %.3f um, aspect %.2f" \
     $tile_width $tile_height $array_width $die_width $die_height [expr {$die_width / $die_height}]]
@@ -67,7 +79,6 @@ source $kit_dir/openRoad/make_tracks.tcl
 # tiles
 # Column j holds tile 2j in the south row, R0, and tile 2j+1 in the north row, MX, so that
 # every tile's pins face the spine and the column serves the slices of capture macro j.
-set array_x $west_strip
 foreach name [instances_of adccal_tile] {
     regexp {(\d+)$} $name -> index
     set x [expr {$array_x + ($index / 2) * $column_pitch}]
@@ -102,11 +113,16 @@ lappend memory_columns [expr {[lindex $memory_columns 0] + $pair_step}]
 lappend memory_columns [expr {[lindex $memory_columns 1] + $memory_width + 2 * $macro_halo}]
 lappend memory_columns [expr {[lindex $memory_columns 2] + $pair_step}]
 
-set capture_y [snap [expr {$die_height - $macro_halo - $capture_height}] 0.27]
+# Each macro stands on the common grid of the rows and of its pin layer, so that its pins
+# lie on the top's tracks.
+set site_height [$site getHeight]
+set memory_pin_pitch [[$tech findLayer $memory_pin_layer] getPitch]
+set memory_grid [expr {double($site_height * $memory_pin_pitch / [gcd $site_height $memory_pin_pitch]) / $dbu}]
+set capture_y [snap [expr {$die_height - $macro_halo - $capture_height}] $memory_grid]
 foreach name [instances_of fakeram_256x128] x $memory_columns orientation {MY R0 MY R0} {
     place_macro -macro_name $name -location [list [snap $x 0.054] $capture_y] -orientation $orientation -exact
 }
-set bank_y [snap_up $macro_halo 0.27]
+set bank_y [snap_up $macro_halo $memory_grid]
 foreach name [instances_of fakeram_256x64] x [lrange $memory_columns 0 2] orientation {MY R0 MY} {
     place_macro -macro_name $name -location [list [snap $x 0.054] $bank_y] -orientation $orientation -exact
 }
@@ -146,8 +162,10 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 2.16
 add_pdn_stripe -grid top -layer M7 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 5.4
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 12.5 -offset 3.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 12.5 -offset 3.0
+# The bumps may land anywhere on the M9 straps, so M8 and M9 run to the die's edges, where
+# the grid would otherwise stop them at their last crossing.
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 12.5 -offset 3.0 -extend_to_boundary
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 12.5 -offset 3.0 -extend_to_boundary
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}

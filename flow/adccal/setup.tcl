@@ -22,9 +22,11 @@ set west_strip 20.0
 set east_region 120.0
 set tile_channel 6.0
 set tile_channel_max 12.0
+set tile_pin_layer M5
 set pin_registers_of obs_*
 set pin_register_reach 20.0
 set macro_halo 2.0
+set memory_pin_layer M4
 set memory_channel 6.0
 set capture_channel 3.06
 set row_min_width 2.5
@@ -77,3 +79,6 @@ set clock_sink_slew_max 60
 set axi_partners {u_regs.*}
 set axi_delay_cell BUFx4_ASAP7_75t_L
 set axi_delay_step 20
+
+# hold repair, in ps beyond the constraints' own uncertainty
+set hold_margin 10

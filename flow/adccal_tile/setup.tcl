@@ -43,3 +43,6 @@ set slvt_share_max 0.35
 # clock tree
 set clock_skew_max 25
 set clock_sink_slew_max 60
+
+# hold repair, in ps beyond the constraints' own uncertainty
+set hold_margin 10

@@ -3,6 +3,8 @@ set kit_dir $env(FLOW_HOME)/platforms/asap7
 # views
 set kit_tech_lef $kit_dir/lef/asap7_tech_1x_201209.lef
 set kit_rc $kit_dir/setRC.tcl
+set kit_rc_rules $kit_dir/rcx_patterns.rules
+set kit_layer_map $kit_dir/KLayout/asap7.lyt
 set kit_site asap7sc7p5t
 
 proc kit_cell_lefs {vts} {
@@ -24,9 +26,22 @@ proc kit_libs {vts corner} {
 proc kit_macro_lef {name} { return $::kit_dir/lef/$name.lef }
 proc kit_macro_lib {name} { return $::kit_dir/lib/NLDM/$name.lib }
 
+# The platform gives M8 and M9 no resistance, and the grid's own drop analysis stops on them.
+set kit_upper_layer_resistance {M8 8.4e-3 M9 8.9e-3}
+
+proc kit_cell_gds {vts} {
+    lmap vt $vts { format %s/gds/asap7sc7p5t_28_%s_220121a.gds $::kit_dir $vt }
+}
+
 # cells
 set kit_tap_cell TAPCELL_ASAP7_75t_R
 set kit_tie_cells {TIEHIx1_ASAP7_75t_R H TIELOx1_ASAP7_75t_R L}
+set kit_port_buffer BUFx2_ASAP7_75t_R
+
+# plain fillers, because the decaps' M1 shapes can break spacing to routed wires
+proc kit_fill_cells {vts} {
+    concat {*}[lmap vt $vts { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]
+}
 
 # DFFHQx4 and the falling-edge, set-reset and latch cells have no scan twin, and the
 # x1p and xp sizes crowd M1 pins

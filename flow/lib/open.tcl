@@ -1,6 +1,7 @@
 set level $env(LEVEL)
 set build $env(BUILD)
 set corner [expr {[info exists env(CORNER)] ? $env(CORNER) : "SS"}]
+set corners [expr {[info exists env(CORNERS)] ? $env(CORNERS) : [list $corner]}]
 
 source flow/lib/kit.tcl
 source flow/lib/query.tcl
@@ -10,9 +11,17 @@ read_lef $kit_tech_lef
 foreach lef [kit_cell_lefs $vts] { read_lef $lef }
 foreach macro $macros { read_lef [kit_macro_lef $macro] }
 foreach hard $hard_blocks { read_lef build/$hard/$hard.lef }
-foreach lib [kit_libs $vts $corner] { read_liberty $lib }
-foreach macro $macros { read_liberty [kit_macro_lib $macro] }
-foreach hard $hard_blocks { read_liberty build/$hard/${hard}_[string tolower $corner].lib }
+
+# With several corners each gets its own libraries. The memories have a typical view only,
+# which then serves every corner.
+set corner_option {}
+if {[llength $corners] > 1} { define_corners {*}[string tolower $corners] }
+foreach corner_name $corners {
+    if {[llength $corners] > 1} { set corner_option [list -corner [string tolower $corner_name]] }
+    foreach lib [kit_libs $vts $corner_name] { read_liberty {*}$corner_option $lib }
+    foreach macro $macros { read_liberty {*}$corner_option [kit_macro_lib $macro] }
+    foreach hard $hard_blocks { read_liberty {*}$corner_option build/$hard/${hard}_[string tolower $corner_name].lib }
+}
 
 # The flow's own margins follow the mode's constraints; sign-off reads only the latter.
 proc read_constraints {} {

@@ -1,0 +1,138 @@
+source flow/lib/open.tcl
+
+read_db $build/5_grt.odb
+set ::clock_tree_built 1
+read_constraints
+source $kit_rc
+set_dont_use $kit_dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers 0.25
+
+# The scan enable is freed from its functional case, so that the shift paths from each
+# flop to the next one's scan input get their hold repair in the same pass.
+unset_case_analysis [get_ports $scan_enable_port]
+
+# port buffers
+# An input that meets logic other than a register, an output whose net has other loads, and
+# every pin wired to a block get a buffer of their own. An output's buffer drives the pin
+# alone, so that the other loads keep their driver. A net kept free of buffers over the
+# tiles gets its buffer in the spine, beside the tile's pin, and stays free of others.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set spine_y [expr {([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2}]
+set clock_pins {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] { lappend clock_pins [get_full_name $source] }
+}
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    set name [$bterm getName]
+    if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND} || $name in [concat $clock_pins $scan_enable_port]} continue
+    set driver ""
+    set loads 0
+    set logic 0
+    set block_pin ""
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock]} { set block_pin $iterm }
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } else {
+            incr loads
+            if {![string match BUF* [$master getName]] && ![$master isSequential]} { set logic 1 }
+        }
+    }
+    set output [expr {[$bterm getIoType] eq "OUTPUT"}]
+    if {$output ? ($driver eq "" || (!$loads && $block_pin eq "")) : (!$logic && $block_pin eq "")} continue
+    set options {}
+    set held [$net isDoNotTouch]
+    if {$held} {
+        if {$block_pin eq ""} continue
+        set box [$block_pin getBBox]
+        set y [expr {[$box yCenter] + ([$box yCenter] < $spine_y ? 1 : -1) * round(1.5 * $dbu)}]
+        set options [list -location [list [expr {double([$box xCenter]) / $dbu}] [expr {double($y) / $dbu}]]]
+        $net setDoNotTouch 0
+    }
+    if {$output} {
+        set buffer [insert_buffer -buffer_cell $kit_port_buffer -load_pins [get_ports $name] {*}$options \
+            -buffer_name port_buffer -net_name port_net]
+    } elseif {$held} {
+        set buffer [insert_buffer -buffer_cell $kit_port_buffer -load_pins [get_pins [[$block_pin getInst] getName]/[[$block_pin getMTerm] getName]] {*}$options \
+            -buffer_name port_buffer -net_name port_net]
+    } else {
+        set buffer [insert_buffer -buffer_cell $kit_port_buffer -net [$net getName] -buffer_name port_buffer -net_name port_net]
+    }
+    if {$held} {
+        foreach iterm [[$block findInst [get_full_name $buffer]] getITerms] {
+            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} { [$iterm getNet] setDoNotTouch 1 }
+        }
+    }
+    incr port_buffers
+}
+puts "hold: $port_buffers ports buffered"
+detailed_placement
+
+global_route
+estimate_parasitics -global_routing
+report_stage 5_hold_before
+
+# The input nets kept free of buffers over the tiles end on registers in the spine, and
+# their hold is padded there. Each net is held again from its pin to the first new cell.
+set held_inputs {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] eq "INPUT" && $net ne "NULL" && [$net isDoNotTouch]} {
+        $net setDoNotTouch 0
+        lappend held_inputs $net
+    }
+}
+
+# hold at the slow and fast corners
+set before {}
+foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
+repair_timing -hold -hold_margin $hold_margin
+foreach net $held_inputs { $net setDoNotTouch 1 }
+
+# Hold repair can give up on an endpoint whose other paths leave no setup slack for a delay
+# at its data pin. Where such a path starts at an input pin, a buffer goes on the pin's
+# branch to its first gate, where it slows that input alone.
+for {set round 0} {$round < 3} {incr round} {
+    estimate_parasitics -placement
+    set mended 0
+    foreach end [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max $hold_margin] {
+        set points [get_property $end points]
+        if {![llength [get_ports -quiet [get_full_name [get_property [lindex $points 0] pin]]]]} continue
+        insert_buffer -buffer_cell $kit_port_buffer -load_pins [list [get_property [lindex $points 1] pin]] \
+            -buffer_name hold_input -net_name hold_input_net
+        incr mended
+    }
+    puts "hold: $mended input branches buffered"
+    if {!$mended} break
+}
+
+# new cells in front of the macros and blocks, counted back from each input pin
+set padding {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set net [$iterm getNet]
+        while {$net ne "NULL"} {
+            set driver ""
+            foreach term [$net getITerms] { if {[$term isOutputSignal]} { set driver [$term getInst] } }
+            if {$driver eq "" || [dict exists $before [$driver getName]]} break
+            dict set padding [$driver getName] 1
+            set net [[lindex [lmap term [$driver getITerms] { if {[$term isInputSignal]} { set term } else continue }] 0] getNet]
+        }
+    }
+}
+puts "hold: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $padding] of them in front of macros and blocks"
+
+detailed_placement
+check_placement -verbose
+
+global_route -congestion_report_file $build/reports/5_hold.congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage 5_hold
+save_stage 5_hold
