@@ -2,7 +2,7 @@ source scripts/flat_design.tcl
 
 set report $env(REPORT)
 set out [open $report w]
-puts $out "Flat timing of $design at $corner. Parasitics: $parasitics."
+puts $out "Flat timing of $design at $corner, written by scripts/flat_timing.tcl (make flat-timing). Parasitics: $parasitics."
 puts $out "Netlists: $env(TOP_NETLIST), $env(TILE_NETLIST) for [join [lmap tile $tiles {get_full_name $tile}] {, }]."
 puts $out "Constraints: $sdc, with propagated clocks."
 
