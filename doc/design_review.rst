@@ -123,5 +123,6 @@ Bench runs are plusargs of the top-level testbench. All ten of them pass in the 
        estimates. Room for about 800 hold buffers is kept next to the macros.
      - Timing report of the macro paths in the placed top run, and the hold repair count of the first routed top run
      - The macro paths pass. At global route they keep +464 ps with the macros' clock to output taken 80 ps later,
-       more than the 80 ps asked (run 013), an estimate on typical-only views. The hold repair count is not yet
-       available, because no top run has been routed and hold has not been repaired.
+       more than the 80 ps asked (run 013), an estimate on typical-only views. The first routed top (run 017)
+       needed 8,598 hold buffers, of which 103 stand right before memory and tile inputs, because the memories' clock
+       pins ride the register tree. Hold at FF then passes with +2.3 ps.
