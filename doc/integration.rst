@@ -2,7 +2,7 @@ Integration
 ===========
 
 Briarwood-ADCCAL is delivered as a hard block for one receive lane, and the retimer places one copy in each of its four
-lanes. The outline of a copy is 447.39 by 179.82 um (2.49:1), with its long side east-west to fit the lane strip beside
+lanes. The outline of a copy is 448.52 by 179.82 um (2.49:1), with its long side east-west to fit the lane strip beside
 the analog front end. The receive DSP abuts the west edge and drives the observation input. The neighbouring lane's
 sample bus enters on the north edge and leaves on the south edge exactly two cycles later. The trim port, the AXI4-Lite
 slave and the interrupt are on the east edge.

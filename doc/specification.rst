@@ -683,6 +683,11 @@ west strip and the array take 327.37 um. The east region is set at 120 um, which
 the two capture pairs (89 um) and about 25 um of logic east of them. The outline is then 447.39 by 179.82 um, 80,450
 um\ :sup:`2`, at 2.49:1 (run 009). The east region runs from x = 327.37 um to the east edge.
 
+The router reaches the tiles' and memories' M4 and M5 pins only when they stand on the top's tracks, so the floorplan puts
+the tiles on a grid of 0.432 um and the memories on one of 2.16 um, the common steps of the sites, rows and pin-layer
+tracks. That widens the tile channels from 6.05 to 6.32 um and the die to 448.52 by 179.82 um (80,654 um\ :sup:`2`,
+2.49:1), the outline of the routed top (run 017) and of the RTL freeze.
+
 A 256x128 macro has all its signal pins on M4 along one long edge (west in R0) at a 0.288 um pitch, and obstructions on M1
 to M4 only. A capture pair is two such macros whose pin edges face a shared channel, the west one MY and the east one R0.
 With 2 um halos a pair is 2 + 16.72 + 2 + 3.06 + 2 + 16.72 + 2 = 44.5 um wide and 84 + 4 = 88 um tall. Two pairs one above
@@ -844,4 +849,4 @@ Summary
    * - East region
      - 120 by 179.82 um, a 6 um channel beside the array, capture band 89 by 88 um
    * - Outline
-     - 447.39 by 179.82 um, 80,450 um\ :sup:`2`, 2.49:1 (run 009)
+     - 448.52 by 179.82 um, 80,654 um\ :sup:`2`, 2.49:1 (run 017)
