@@ -16,3 +16,4 @@ run,date,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2,n
 014,2026-12-20,both,function,-,-,-,-,-,-,"mutants: tile 30 of 30 and 20 of 20 after the gaps run read every sum, top passed with 3 survivors"
 016,2026-12-20,adccal_tile,GDS,28.3,0,8.1,0,0,3304,"sign-off slacks (setup SS, hold FF); 981 hold buffers; sign-off FAIL on gatesim alone, from the all-ones start"
 017,2026-12-20,adccal,GDS,57.2,0,2.3,5 edges over the reserve,0,56288,"sign-off slacks (setup SS, hold FF); 8,598 hold buffers, 103 of them right before memory and tile inputs; tiles and memories on their pin tracks; sign-off FAIL on structure, ir (VSS 3.19%) and levels"
+018,2026-12-20,adccal_tile,sign-off,28.3,0,8.1,0,0,3304,"whole sign-off with --record: SIGNOFF PASS; gatesim 20 of 20 after the bench fixes"

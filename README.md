@@ -13,7 +13,7 @@ tile is in `doc/images/adccal_tile_routed.png`.
 
 ## Status
 
-The design is **not signed off**. Both levels are built at full size (L = 3, eight tiles of eight slices, all seven
+The design is **not signed off**: the tile `adccal_tile` gives SIGNOFF PASS (run 018), the top does not. Both levels are built at full size (L = 3, eight tiles of eight slices, all seven
 macros, the full 640-bit ingress and 257-bit pass-through) from synthesis to GDS, and the sign-off command has run in full
 on each. The top misses the static IR drop limit on VSS (3.19% against 2%), its VDD drop has not been computed on the
 current grid, and its `levels` check needs a passing whole run of the tile on the same GDS; these stand in
@@ -53,6 +53,7 @@ Open items:
 - The top's `levels` check, which needs the tile's whole run to pass on the same GDS and RTL.
 - The top global route left 5 gcell edges one track over the router's reserve in the spine (run 013); detailed routing
   ended with no router marker.
+- The top was not run again on the signed-off tile.
 - Three mutants of the top survive; each is argued to change no output in `runs/014-mutants.rst`, which was not proved.
 - The top's SLVT share after routing is not yet counted by a script of the project's own.
 
