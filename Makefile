@@ -154,6 +154,28 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 ci-place: build/adccal_tile/3_place.odb flow/lib/check_place.tcl
 	LEVEL=adccal_tile BUILD=build/adccal_tile $(LAYOUT) build/adccal_tile/check_place.log flow/lib/check_place.tcl
 
+# SLVT share of each routed level, counted as the placed layout check counts it
+vt_dir := build/vt_share
+vt_stage ?= 6_final
+
+# one level: $(call vt_share,LEVEL,LAYOUT_FILE,LOG)
+vt_share = LEVEL=$(1) BUILD=build/$(1) LAYOUT_FILE=$(2) $(LAYOUT) $(3) scripts/vt_share.tcl > /dev/null; status=$$?; \
+	grep -h '^PASS vt\|^FAIL vt' $(3) 2>/dev/null || echo "FAIL vt: $(1), no verdict in $(3)"; \
+	test $$status -eq 0
+
+.PHONY: vt-final vt-final-fault
+vt-final vt-final-fault: THREADS := 4
+vt-final:
+	@mkdir -p $(vt_dir)
+	@status=0; $(foreach level,$(LEVELS),( $(call vt_share,$(level),build/$(level)/$(vt_stage).odb,$(vt_dir)/$(level).log) ) || status=1;) \
+	exit $$status
+
+# A tile layout with 4 SLVT cells among 10 must fail.
+vt-final-fault:
+	@mkdir -p $(vt_dir)/faults
+	@if ( $(call vt_share,adccal_tile,tests/cases/adccal_tile_slvt_heavy.def,$(vt_dir)/faults/adccal_tile.log) ); \
+		then echo "vt fault: not found"; exit 1; else echo "vt fault: found"; fi
+
 .PHONY: tile top clean-tile
 tile: adccal_tile-gds adccal_tile-picture adccal_tile-routed-picture adccal_tile-check adccal_tile-abstract
 top: adccal-gds adccal-picture adccal-routed-picture adccal-check

@@ -62,3 +62,42 @@ timing-faults:
 	@$(call timing_fault,$(call timing_session,scripts/loop_report.tcl,SS,$(timing_dir)/faults/loop_tight_period.txt,$(timing_dir)/faults/loop_tight_period.log,SDC=$(timing_dir)/faults/tight_period.sdc),loop report with a 700 ps period)
 	@tclsh tests/cases/cut_accumulator_loop.tcl build/adccal_tile/$(tile_stage).v 'slice_array[3].u_slice.u_sum1' $(timing_dir)/faults/tile_cut_loop.v
 	@$(call timing_fault,$(call timing_session,scripts/loop_report.tcl,SS,$(timing_dir)/faults/loop_cut.txt,$(timing_dir)/faults/loop_cut.log,TILE_NETLIST=$(timing_dir)/faults/tile_cut_loop.v),loop report with one accumulator cut)
+
+# clock trees of the routed levels
+# The specification gives no figure for clock skew. These limits sit at more than twice the
+# tree builder's bound (25 ps in the tile, 30 ps at the top, where clk spans the whole outline),
+# so they catch a tree that routing has pulled apart and leave timing to flat timing and sign-off.
+clock_skew_limit.adccal_tile ?= 60
+clock_skew_limit.adccal ?= 100
+clock_build ?= build
+clock_levels := adccal_tile adccal
+clock_corners := SS FF
+clock_part = $(timing_dir)/clock_tree_$(1)_$(2).txt
+
+# one level at one corner: $(call clock_session,LEVEL,CORNER,REPORT,LOG,MORE_VARIABLES)
+clock_session = $(call timing_session,scripts/clock_tree.tcl,$(2),$(3),$(4),LEVEL=$(1) BUILD=build/$(1) \
+	DATABASE=$(clock_build)/$(1)/6_final.odb SPEF=$(clock_build)/$(1)/6_final.spef SKEW_LIMIT=$(clock_skew_limit.$(1)) $(5))
+
+.PHONY: clock-report clock-report-faults
+clock-report:
+	@mkdir -p $(timing_dir) runs
+	@status=0; \
+	$(foreach level,$(clock_levels),$(foreach corner,$(clock_corners), \
+		( $(call clock_session,$(level),$(corner),$(call clock_part,$(level),$(corner)),$(timing_dir)/clock_tree_$(level)_$(corner).log) ) || status=1;)) \
+	{ echo "Clock trees of the routed levels at SS and FF, written by scripts/clock_tree.tcl (make clock-report), each level and corner in a session of its own."; \
+	  echo "Inputs: the routed database and extracted parasitics of each level, $(clock_build)/LEVEL/6_final.odb and $(clock_build)/LEVEL/6_final.spef."; \
+	  $(foreach level,$(clock_levels),$(foreach corner,$(clock_corners), \
+		echo; cat $(call clock_part,$(level),$(corner)) 2>/dev/null || echo "No report of $(level) at $(corner).";)) \
+	} > runs/clock_tree.txt; \
+	grep -h '^Clock tree of\|^clk  \|^axi_clk  \|^axi_clk less' runs/clock_tree.txt | sed 's/ Database:.*//'; \
+	exit $$status
+
+# Each bad input must fail the report: a skew limit of 5 ps on the tile, and the tile's
+# parasitics missing.
+clock_fault = if ( $(1) ); then echo "$(2): not found"; exit 1; else sed -n '/^Faults/{n;n;p;q}' $(3); echo "$(2): found"; fi
+
+clock-report-faults:
+	@mkdir -p $(timing_dir)/faults
+	@$(call clock_fault,$(call clock_session,adccal_tile,SS,$(timing_dir)/faults/clock_tight_skew.txt,$(timing_dir)/faults/clock_tight_skew.log,SKEW_LIMIT=5),clock report with a 5 ps skew limit,$(timing_dir)/faults/clock_tight_skew.txt)
+	@rm -f $(timing_dir)/faults/tile_missing.spef
+	@$(call clock_fault,$(call clock_session,adccal_tile,SS,$(timing_dir)/faults/clock_no_parasitics.txt,$(timing_dir)/faults/clock_no_parasitics.log,SPEF=$(timing_dir)/faults/tile_missing.spef),clock report without the tile's parasitics,$(timing_dir)/faults/clock_no_parasitics.txt)
