@@ -46,8 +46,10 @@ $(1)_rtl = $$(call rtl_files,$$(design_json.$(1)))
 $(1)_setup := flow/$(1)/setup.tcl $(common_scripts) constraints/$(1).func.sdc $(wildcard constraints/$(1).margins.sdc)
 
 # synthesis, with hardened blocks as boxes timed by their views
+# The stamp holds the list of RTL files, not the design file, whose bench entries do not
+# change the netlist.
 build/$(1)/1_synth.stamp: $$(views.$(1)) FORCE
-	$$(call stamp,$$($(1)_rtl) $$(design_json.$(1)) $$(views.$(1)) tools/synth.tcl $$($(1)_setup),$$(SYNTHESIS) $$(THREADS) $$(TOOL_VERSIONS))
+	$$(call stamp,$$($(1)_rtl) $$(views.$(1)) tools/synth.tcl $$($(1)_setup),$$(SYNTHESIS) $$(THREADS) $$(TOOL_VERSIONS) $$($(1)_rtl))
 build/$(1)/1_synth.v: build/$(1)/1_synth.stamp
 	$$(SYNTHESIS) $(1) $$@ build/$(1)/synth $$(THREADS) $$($(1)_rtl) > build/$(1)/1_synth.log 2>&1 \
 		|| { tail -20 build/$(1)/1_synth.log; exit 1; }
