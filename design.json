@@ -75,7 +75,8 @@
       "+test=collide",
       "+test=torn",
       "+test=capture",
-      "+test=saturate"
+      "+test=saturate",
+      "+test=close"
     ]
   },
   "spec": "doc/specification.rst",

@@ -78,3 +78,31 @@ reset-sim-fault: $(cell_models)
 	tclsh tests/cases/drop_reset.tcl rtl/adccal_axi.sv $(reset_dir)/fault/adccal_axi.sv s_axi_bvalid
 	@if ( $(call reset_sim,$(patsubst rtl/adccal_axi.sv,$(reset_dir)/fault/adccal_axi.sv,$(reset_files)),$(reset_dir)/fault/reset_sim.log) ); \
 		then echo "reset simulation fault: not found"; exit 1; else echo "reset simulation fault: found"; fi
+
+# the bench on the RTL, one run at a time (make bench-close)
+bench_dir := build/bench
+bench_json = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"][sys.argv[2]]))' design.json $(1))
+bench_files = $(call rtl_files,design.json) $(cell_models) $(call bench_json,files)
+bench_tests := $(patsubst +test=%,%,$(call bench_json,plusargs))
+
+# run: $(call bench_run,FILES,TEST,LOG)
+bench_run = mkdir -p $(dir $(3)); start=$$(date +%s); \
+	$(call simulate,,$(1),adccal_tb,+test=$(2)) > $(3) 2>&1; status=$$?; \
+	grep -h 'BENCH FAIL' $(3) | head -5; \
+	echo "bench $(2): exit $$status, $$(tail -n 1 $(3)), $$(( $$(date +%s) - start )) s"; \
+	test $$status -eq 0 && tail -n 1 $(3) | grep -q '^BENCH PASS$$'
+
+.PHONY: $(addprefix bench-,$(bench_tests)) close-fault
+$(addprefix bench-,$(bench_tests)): bench-%: $(cell_models)
+	@$(call bench_run,$(bench_files),$*,$(bench_dir)/$*.log)
+
+# A copy of the feeder whose close waits for the beat after the closing one must fail the close
+# run. A run that ends without the bench's verdict, such as a copy that does not compile, counts
+# as not found.
+close-fault: $(cell_models)
+	mkdir -p $(bench_dir)/fault
+	patch -s -o - rtl/adccal_feeder.sv tests/cases/late_close.patch > $(bench_dir)/fault/adccal_feeder.sv
+	@if ( $(call bench_run,$(patsubst rtl/adccal_feeder.sv,$(bench_dir)/fault/adccal_feeder.sv,$(bench_files)),close,$(bench_dir)/fault/close.log) ); \
+		then echo "close fault: not found"; exit 1; \
+	elif grep -q '^BENCH FAIL' $(bench_dir)/fault/close.log; then echo "close fault: found"; \
+	else echo "close fault: not found, the run gave no verdict"; exit 1; fi

@@ -1306,6 +1306,7 @@ package adccal_bench_pkg;
         "torn": test_torn();
         "capture": test_capture();
         "saturate": test_saturate();
+        "close": test_close();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       finish();

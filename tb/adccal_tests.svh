@@ -785,3 +785,101 @@
         if (low[kind] != code_low(kind) || high[kind] != code_high(kind))
           fail($sformatf("codes of kind %0d reached %0d to %0d only", kind, low[kind], high[kind]));
     endtask
+
+    // full-rate beats, after which the traffic stays stopped
+    task offer_beats(int count);
+      int target = log.count() + count;
+      beat_budget = offered_beats + count;
+      traffic_per_mille = 1000;
+      wait_beats(target);
+      wait_cycles(2);
+    endtask
+
+    // With the traffic stopped around the write, every beat is known to be on one side of it.
+    // The wait covers the four cycles after the response in which the change may still land.
+    task control_held(logic [31:0] control);
+      write_register(CTRL, control);
+      wait_cycles(8);
+    endtask
+
+    // a window that closed with the traffic stopped, reported before any further beat
+    task check_closed_window(int first, int windows, bit fresh);
+      int close;
+      int beats = log.count();
+      if (closed.size() != windows || closed[windows - 1].first_beat != first) begin
+        fail($sformatf("bench: %0d windows predicted, expected %0d with the newest at beat %0d",
+                       closed.size(), windows, first));
+        return;
+      end
+      close = closed[windows - 1].close_edge;
+      wait_irq(windows, close + 1100);
+      if (irq_rises < windows)
+        return;
+      $display("window at beat %0d closed at edge %0d by beat %0d, interrupt at edge %0d, %0d beats accepted",
+               first, close, first + closed[windows - 1].beats(), irq_rise_edge[windows - 1], beats);
+      clear_window_done();
+
+      expect_register(WIN_FIRST_BEAT, first);
+      expect_register(WIN_INFO, {15'd0, 1'b1, 7'd0, fresh, 3'd0, 5'd10});
+      expect_register(WIN_COUNT, windows);
+      check_sums(NEVER, 96, 1);
+      quiesce();
+      expect_register(BEAT_COUNT, beats);
+    endtask
+
+    task test_close();
+      int first;
+      logic [31:0] status;
+      watchdog_limit = 40000;
+
+      configure(10, 9, 7, 7, 7);
+
+      // CAL_EN cleared after beat 1024, which opens the next window, and before beat 1025
+      control_held(32'h3);
+      first = log.count();
+      offer_beats(1025);
+      control_held(32'h2);
+      check_closed_window(first, 1, 1);
+      offer_beats(64);
+
+      // traffic stopped after beat 1024 with CAL_EN set, then a second full window
+      control_held(32'h3);
+      first = log.count();
+      offer_beats(1025);
+      check_closed_window(first, 2, 1);
+      wait_until(closed[1].close_edge + 4000);
+      offer_beats(1024);
+      control_held(32'h2);
+      check_closed_window(first + 1024, 3, 0);
+      offer_beats(64);
+
+      // CAL_EN cleared after beat 1023, so beat 1024 does not calibrate
+      control_held(32'h3);
+      first = log.count();
+      offer_beats(1024);
+      control_held(32'h2);
+      offer_beats(1);
+      check_closed_window(first, 4, 1);
+      offer_beats(64);
+
+      // CAL_EN cleared after beat 1022: the window is abandoned
+      control_held(32'h3);
+      offer_beats(1023);
+      control_held(32'h2);
+      offer_beats(64);
+      wait_cycles(1500);
+      if (closed.size() != 4)
+        fail($sformatf("bench: %0d windows predicted, expected 4", closed.size()));
+      if (irq_rises != 4)
+        fail($sformatf("%0d interrupts after an abandoned window, expected 4", irq_rises));
+      read_register(STATUS, status);
+      if (status[0] || status[10:9] != 0)
+        fail($sformatf("STATUS %08h after an abandoned window", status));
+      expect_register(WIN_FIRST_BEAT, first);
+      expect_register(WIN_COUNT, 32'd4);
+
+      quiesce();
+      check_interrupts(4);
+      require_sums_per_window(4, 96);
+      require_every_sum();
+    endtask
