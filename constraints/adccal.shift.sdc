@@ -6,6 +6,14 @@ create_clock -name axi_clk -period 10000 [get_ports axi_clk]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# clock pin skew
+# The integration allows the clk and axi_clk pins to be up to 40 ps apart, either way and at
+# every corner, so each path between the two clocks carries that on top of the uncertainty.
+set_clock_uncertainty -from clk -to axi_clk -setup 67
+set_clock_uncertainty -from axi_clk -to clk -setup 67
+set_clock_uncertainty -from clk -to axi_clk -hold 48
+set_clock_uncertainty -from axi_clk -to clk -hold 48
+
 # variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
