@@ -77,6 +77,48 @@ global_route
 estimate_parasitics -global_routing
 report_stage 5_hold_before
 
+# scan enable tree
+# Setup repair saw the scan enable as a constant and could rebuffer its tree past the slew
+# limit. With the enable free, a buffer of the tree whose loads see more than 90% of the
+# limit takes the next size up, which leaves the other nets as they are.
+set slew_limit [sta::max_slew_check_limit]
+set buffer_sizes {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx16f}
+set enable_tree {}
+set work [list [[$block findBTerm $scan_enable_port] getNet]]
+while {[llength $work]} {
+    set work [lassign $work net]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+        lappend enable_tree $inst
+        foreach term [$inst getITerms] { if {[$term isOutputSignal]} { lappend work [$term getNet] } }
+    }
+}
+set resized 0
+for {set round 0} {$round < 4} {incr round} {
+    set changed 0
+    foreach inst $enable_tree {
+        set worst 0
+        foreach term [$inst getITerms] {
+            if {![$term isOutputSignal]} continue
+            foreach load [[$term getNet] getITerms] {
+                if {[$load isOutputSignal]} continue
+                set pin [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+                set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+            }
+        }
+        if {$worst <= 0.9 * $slew_limit} continue
+        if {![regexp {^(BUF[^_]+)(_.*)$} [[$inst getMaster] getName] -> size suffix]} continue
+        set next [lindex $buffer_sizes [expr {[lsearch -exact $buffer_sizes $size] + 1}]]
+        if {$next eq "" || [lsearch -exact $buffer_sizes $size] < 0} continue
+        replace_cell [get_cells [$inst getName]] $next$suffix
+        incr changed
+    }
+    incr resized $changed
+    if {!$changed} break
+}
+puts "hold: $resized buffers of the scan enable tree resized"
+
 # The input nets kept free of buffers over the tiles end on registers in the spine, and
 # their hold is padded there. Each net is held again from its pin to the first new cell.
 set held_inputs {}
@@ -110,6 +152,24 @@ for {set round 0} {$round < 3} {incr round} {
     puts "hold: $mended input branches buffered"
     if {!$mended} break
 }
+
+# Inputs with no hold check, such as the resets, get no hold buffer, so an input that still
+# meets anything but a buffer gets one of its own.
+set late_buffers 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    set name [$bterm getName]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net isDoNotTouch]} continue
+    if {[$bterm getSigType] in {POWER GROUND} || $name in [concat $clock_pins $scan_enable_port]} continue
+    set bare 0
+    foreach iterm [$net getITerms] {
+        if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} { set bare 1 }
+    }
+    if {!$bare} continue
+    insert_buffer -buffer_cell $kit_port_buffer -net [$net getName] -buffer_name port_buffer -net_name port_net
+    incr late_buffers
+}
+puts "hold: $late_buffers inputs buffered after hold repair"
 
 # new cells in front of the macros and blocks, counted back from each input pin
 set padding {}
