@@ -6,7 +6,7 @@ step by step, and the area, pin, timing, clock and power budgets were recomputed
 failing case showed, with its fix and the test or run that covers it. The fixes are part of the Specification and
 Interface chapters. A later change to the architecture is checked the same way and added here.
 
-Bench runs are plusargs of the top-level testbench. All ten of them pass in the sign-off's bench check. Runs numbered
+Bench runs are plusargs of the top-level testbench. All eleven of them pass in the sign-off's bench check. Runs numbered
 001 to 013 are the run records of the layout flow. The last column records the outcome of each covering test or run.
 
 .. list-table::
@@ -126,3 +126,36 @@ Bench runs are plusargs of the top-level testbench. All ten of them pass in the 
        more than the 80 ps asked (run 013), an estimate on typical-only views. The first routed top (run 017)
        needed 8,598 hold buffers, of which 103 stand right before memory and tile inputs, because the memories' clock
        pins ride the register tree. Hold at FF then passes with +2.3 ps.
+   * - R13
+     - The plan set the edges of ``clk`` and ``axi_clk`` equal at the pins and gave the chip no skew limit. The divider is
+       the chip's, so with ``axi_clk`` 40 ps late at FF a core flop that feeds an AXI flop with 20 ps of hold slack
+       (the worst such path of run 017) misses hold by 20 ps, and read data, responses or the interrupt go wrong at
+       any frequency. The block's Liberty view hides these paths from the chip's timing.
+     - Serious
+     - The pins may be up to 40 ps apart either way, at both corners and in both modes. The constraints add the 40 ps
+       to the uncertainty of every crossing path, for setup and hold, and the Integration chapter states the limit as a
+       requirement that the chip checks.
+     - Sign-off timing of the top in both modes at SS and FF, and flat timing, with the inter-clock uncertainty
+     - Passes. With the 40 ps in the constraints the worst crossing keeps +10.2 ps of hold at FF and +54.2 ps of setup
+       at SS (run 019), and the top's whole sign-off passes in both modes (run 021).
+   * - R14
+     - The plan closed a window at two different beats. By the Statistics section it closed when the beat after its
+       last was accepted, by the tile interface only when the beat after that sent ``beat_close``. Clearing
+       ``CAL_EN`` between those two beats, or stopping the traffic there, lost a full window under the second
+       reading, and software waited for an interrupt that never came.
+     - Serious
+     - One closing event, the acceptance of the beat after the window's last, calibrating or not. The feeder sends
+       ``beat_close`` in the next cycle without waiting for a further beat.
+     - ``+test=close``, and ``make close-fault`` with a feeder that waits for the next beat
+     - Passes in ``+test=close``. The feeder that waits fails it.
+   * - R15
+     - The plan gave power for the drop analysis only for the memories (23.5 mW). A top analysed that way loads its
+       mesh with the memories and its own cells, while the eight tiles, most of the block's cells, draw their current
+       through the same mesh.
+     - Serious
+     - The top's drop analysis loads each tile with the power of the tile's own sign-off run under the sustained
+       workload, and the top's sign-off cannot pass without that run (levels).
+     - The top's whole sign-off run (power and ir)
+     - Passes. In run 021 the memories and the eight tiles draw 109.9 mW of the block's 129.7 mW, each tile 8.03 mW from
+       its own run (run 020), and the drop is 0.88% on VDD and 1.80% on VSS against the top's 2%.
+

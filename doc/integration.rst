@@ -12,8 +12,21 @@ Clocks
 
 The block has two clock pins. ``clk`` is the core clock at 1.125 GHz. ``axi_clk`` is ``clk`` divided by two outside the
 block, and its rising edges must coincide with every other rising edge of ``clk`` at the pins. The block times every path
-between the two domains as a single core-cycle path and has no synchronizer between them. Any skew between the two pins
-therefore takes away from the margin of these paths one for one.
+between the two domains as a single core-cycle path and has no synchronizer between them.
+
+The chip must hold the skew between the two pins within the limit below, at the slow and the fast corner and in both
+modes. The block's sign-off adds this skew to the uncertainty of every path between the clocks, for setup and for hold.
+These paths lie inside the block and do not appear in its Liberty view, so the chip's timing cannot see them. The limit
+must therefore be checked at the chip, from the clock source to each copy's two pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Requirement
+     - Limit
+   * - Arrival of a rising edge of ``axi_clk`` less that of the coinciding edge of ``clk``, at the block's pins
+     - At least -40 ps and at most +40 ps, at SS and at FF
 
 Both clocks must run while either reset is asserted, because the resets act synchronously inside the block. In scan shift
 both clock pins carry the 100 MHz scan clock.
@@ -29,11 +42,13 @@ one core cycle.
 Power
 -----
 
-The block's supplies are ``VDD`` and ``VSS``. Their pins are the block's M9 straps alone, 1.6 um wide at a 12.5 um pitch
-and clipped at the die edge. The block assumes that each rail is fed from bumps on a regular 50 um grid that land on its
+The block's supplies are ``VDD`` and ``VSS``. Their pins are the block's M9 straps alone, 2 um wide, alternating between
+the rails every 3.125 um and clipped at the die edge. The block assumes that each rail is fed from bumps on a regular 50 um grid that land on its
 M9 straps, with the two rails' grids offset by half a step. Its drop analysis feeds each rail at those points only, not
-along the whole length of its straps. A coarser grid, or bumps that miss the block's M9 straps, needs a new analysis. The
-drop analysis has not been run yet.
+along the whole length of its straps. A coarser grid, or bumps that miss the block's M9 straps, needs a new analysis. Each
+bump is taken as a single point on one strap, which is pessimistic for a real bump pad that spans several straps. With
+VDD bumps at x = 31.2 + 50i um and y = 25 + 50j um, and VSS bumps at x = 53 + 50i um and y = 50 + 50j um, the worst
+static drop under the sustained workload is 0.88% on VDD and 1.80% on VSS (run 021).
 
 The specification's limit on static drop is 3% of the supply on each rail, counted from the block's feed points to any
 cell inside it, because the rail is shared with the ADC's digital logic. Drop ahead of the bumps is the chip's. The macro

@@ -119,12 +119,21 @@ A window is 2\ :sup:`W` calibrating beats, with W from 10 to 24. At full rate it
 
 W, the three loop shifts and the three loop enables are copied when a window opens and travel with that window to its
 walk, so a window's sums are always walked with the settings under which they were accumulated. Because beat n is
-processed only when beat n+1 arrives, the last beat of a window is processed, and the window closes, when the next beat is
-accepted.
+processed only when beat n+1 arrives, the last beat of a window is processed when the next beat is accepted.
 
-The feeder marks the first beat of every window with ``beat_restart``. It adds ``beat_close`` only when the restart ends a
-full window. Only ``beat_close`` loads the snapshots and starts a drain, a walk and an interrupt, so a window opened after
-a reset or after calibration is enabled never drains the tiles' unknown or partial contents.
+A window closes at exactly one event: the acceptance of the first beat after its last, whether that beat calibrates or
+not. At W = 10 the window of beats 0 to 1023 closes when beat 1024 is accepted. What ``CAL_EN`` does after that edge, and
+whether any further beat arrives, cannot change the outcome, and the window is drained, walked and reported. Clearing
+``CAL_EN`` so that beat 1023 does not calibrate abandons the window instead. The bench's window predictor, which
+feeds the reference model, closes windows at the same event, and the ``close`` run checks each of these cases with the
+traffic held.
+
+The feeder marks the first beat of every window with ``beat_restart``. In the cycle after the closing beat is accepted it
+sends ``beat_close`` on the spine, with ``beat_valid`` and ``beat_restart`` and without waiting for a further beat. That
+cycle carries stale samples, and the restart of the next window's first beat, which follows once the beat after it is
+accepted, replaces what they loaded into the accumulators. At full rate the two coincide. Only ``beat_close`` loads the
+snapshots and starts a drain, a walk and an interrupt, so a window opened after a reset or after calibration is enabled
+never drains the tiles' unknown or partial contents.
 
 The smallest window at full rate (1,024 cycles) must hold one drain and one walk, and both must end within 768 cycles. The
 drain takes 64(3+L) cycles, 384 at L = 3. The walk takes at most 208 cycles without AXI writes. Together they take 592
@@ -319,15 +328,25 @@ Clocks, resets and modes
 are edge-aligned at the pins. The constraints define ``axi_clk`` as a generated clock of ``clk`` at its own pin, so every
 crossing is timed as a path of one core cycle.
 
+The divider and its route are the chip's, so the two pins cannot be exactly aligned. The block allows the rising edges of
+``axi_clk`` to lie up to 40 ps before or after the coinciding edges of ``clk`` at the pins, at every corner and in both
+modes. The constraints add these 40 ps to the uncertainty of every path between the two clocks, for setup and for hold,
+so a crossing path keeps its margin at either extreme. The Liberty view of a block does not show these internal paths,
+so the Integration chapter states the limit as a requirement on the chip.
+
 The top's tree must reach each tile's clock pin earlier than the top's own registers by the tile's internal insertion
 delay, which the tile's Liberty view gives. The top's own registers are therefore clocked late, about 375 ps after the
-pin in run 004. A mismatch shows only in flat timing across both levels, which has not been run yet. The tile's abstract
-and its Liberty views at SS, TT and FF are written from the tile's latest layout, each corner in a session of its own.
-Until the tile has a final route they come from its global route.
+pin in run 004. A mismatch shows only in flat timing across both levels. On the routed levels of run 019 the tiles'
+registers are clocked 3.1 to 5.7 ps ahead of the top's at SS and 1.1 to 4.2 ps ahead at FF (``runs/flat_timing_ss.txt``
+and ``runs/flat_timing_ff.txt``). The tile's abstract
+and its Liberty views at SS, TT and FF are written from the tile's latest layout, each corner in a session of its own,
+from constraints without the ports' driving cells.
 
 The AXI tree is balanced against the core tree at the east region's registers. Built from its own pin it ends after 95 to
 99 ps (run 004), so after the trees are built buffers are added at the AXI root until the mean arrival at the AXI
-registers is within half a buffer of that at the register block. About 11 buffers are needed (runs 004 and 013).
+registers is within half a buffer of that at the register block. About 11 buffers are needed (runs 004 and 013). The
+balance is judged on placement estimates. On the routed top of run 019 the AXI registers are clocked 22.4 ps after the
+register block at SS and 13.7 ps after it at FF (``runs/clock_tree.txt``), which the crossing paths' timing includes.
 
 Each reset pin is asynchronous to its clock. It passes a two-stage ``adccal_sync`` in its own domain and is then used as a
 synchronous reset, because no ASAP7 scan flop has an asynchronous reset. The AXI slave sees the synchronized core reset
@@ -376,6 +395,9 @@ Timing budgets
      - 888.8 ps at SS, 0.63 V, 100 C. Hold is also met at FF.
    * - Clock uncertainty
      - 27 ps for setup and 8 ps for hold, on both clocks and in both modes.
+   * - Clock pin skew
+     - Up to 40 ps either way between ``clk`` and ``axi_clk``, added to the uncertainty of every crossing path (67 ps
+       for setup and 48 ps for hold).
    * - On-chip variation
      - 5% early and late on cells and nets, and 10% on the macros.
    * - Accumulator loop
@@ -492,8 +514,10 @@ drops of the two levels add along the path from a bump to a tile's cell, so the 
 tile takes the smaller share because its grid is short and fed from above over its whole area, while the top carries the
 whole block's current sideways to feed points 50 um apart.
 
-Tiles strap their rows on M5 and M6 and have their supply pins on M6. The top's grid is a mesh of 1.6 um straps on M8
-and M9 at a 12.5 um pitch over the whole outline. The tiles' M6 supply pins run east-west, as M8 does, so M7 straps of
+Tiles strap their rows on M5 and M6 and have their supply pins on M6. The top's grid is a mesh of 2 um straps on M8 and
+M9, alternating between the rails at a 3.125 um step, so that each rail has a strap every 6.25 um over the whole outline.
+The kit's rules allow M8 and M9 straps no wider than 2 um, so the mesh takes its metal from the pitch. The pitch is an
+eighth of the bump step, which keeps every bump of the grid on a strap of its own rail. The tiles' M6 supply pins run east-west, as M8 does, so M7 straps of
 0.288 um at a 10.8 um pitch cross them and the top's own M6 straps and carry both up to the mesh. M5 and M6 strap the
 top's own rows and cross the macros. A macro's supply pins are M4 stripes across its full width at a 0.768 um pitch, so
 M5 straps over the macro reach every stripe.
@@ -501,9 +525,15 @@ M5 straps over the macro reach every stripe.
 The block's supply pins are its M9 straps alone, clipped at the die edge (run 010). The top is fed at points on M9 on a
 50 um bump grid, as the Integration chapter states, and not over the whole length of its straps.
 
-For the drop analysis each 256x128 macro draws 4 mW and each 256x64 macro 2.5 mW, 23.5 mW in all. Of that, 16 mW falls in
-the capture band of 89 by 88 um, which is the densest part of the block. The power of the logic comes from the sustained
-workload simulation on the final netlist. Neither the power nor the drop has been computed yet.
+For the drop analysis each 256x128 macro draws 4 mW and each 256x64 macro 2.5 mW, 23.5 mW in all, on top of its view's
+own power. Of that, 16 mW falls in the capture band of 89 by 88 um, which is the densest part of the block. The power of
+the logic comes from the sustained workload simulation on the final netlist. Each tile is loaded with the power of its
+own sign-off run under the same workload, because the tiles hold most of the block's cells and their current flows
+through the top's mesh. The top's sign-off cannot pass without that run.
+
+Under the sustained workload the block draws 129.7 mW (run 021), of which the eight tiles take 64.3 mW (8.03 mW each,
+run 020) and the memories 45.6 mW. The worst static drop is 0.88% on VDD and 1.80% on VSS, both at ``u_bank1`` next to
+the south edge, half a bump step from the nearest VSS bump row. The tile drops 0.14% on VDD and 0.13% on VSS from its M6 pins (run 020), so the two levels add up to at most 1.94%.
 
 Vt mix
 ------
@@ -513,7 +543,9 @@ top's own cells, to stay within the retimer's leakage budget. The share is count
 with taps and fillers left out. The accumulator loops need SLVT most, and the loop report shows the mix of each.
 
 At global placement 18.6% of the tile's 18,874 cells are SLVT (run 001). The placed top uses 431 SLVT cells, 1.4% of its
-own (run 013).
+own (run 013). After routing the tile has 1,849 SLVT cells of 20,410 (9.1%, run 016) and the top 2,344 of 45,145 (5.2%,
+run 019), counted by ``make vt-final`` with clock and hold buffers included. Timing repair after placement swapped most
+of the tile's SLVT adders back to LVT and RVT, while hold and timing repair added SLVT buffers at the top.
 
 Cell counts
 -----------
