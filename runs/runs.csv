@@ -17,3 +17,6 @@ run,date,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2,n
 016,2026-12-20,adccal_tile,GDS,28.3,0,8.1,0,0,3304,"sign-off slacks (setup SS, hold FF); 981 hold buffers; sign-off FAIL on gatesim alone, from the all-ones start"
 017,2026-12-20,adccal,GDS,57.2,0,2.3,5 edges over the reserve,0,56288,"sign-off slacks (setup SS, hold FF); 8,598 hold buffers, 103 of them right before memory and tile inputs; tiles and memories on their pin tracks; sign-off FAIL on structure, ir (VSS 3.19%) and levels"
 018,2026-12-20,adccal_tile,sign-off,28.3,0,8.1,0,0,3304,"whole sign-off with --record: SIGNOFF PASS; gatesim 20 of 20 after the bench fixes"
+019,2026-12-20,adccal,GDS,54.6,0,3.2,7 edges over the reserve,0,56287,"flow slacks; M8 and M9 straps of 2 um at 6.25 um; 40 ps clock pin skew on every crossing; first whole sign-off FAIL on electrical (scan_en slew, axi_rst_n bare), fixed at the hold stage"
+020,2026-12-20,adccal_tile,sign-off,28.3,0,8.1,0,0,3304,"whole sign-off with --record and the close run: SIGNOFF PASS"
+021,2026-12-20,adccal,sign-off,68.9,0,2.9,-,0,-,"whole sign-off with --record: SIGNOFF PASS; drop VDD 0.88%, VSS 1.80%"

@@ -2,19 +2,19 @@ name,figure,value
 adccal,bench_beats_per_kcycle,1000
 adccal,bench_workload_end_ns,6763
 adccal,bench_workload_start_ns,69
-adccal,cell_area_um2,6524.1
+adccal,cell_area_um2,6522.87
 adccal,core_area_um2,80653.6
 adccal,die_area_um2,80653.6
 adccal,excepted_endpoints,8
 adccal,exceptions,6
-adccal,hold_slack_ns,0.00228
+adccal,hold_slack_ns,0.002938
 adccal,max_delays_ns,0.8888
 adccal,period_ns,0.8888
-adccal,power_mw,129.23
-adccal,setup_slack_ns,0.057167
-adccal,synth_cells,20152
+adccal,power_mw,129.663
+adccal,setup_slack_ns,0.068946
+adccal,synth_cells,20531
 adccal,timed_endpoints,39698
-adccal,wire_length_um,566206
+adccal,wire_length_um,547131
 adccal_tile,bench_beats_per_kcycle,1000
 adccal_tile,bench_workload_end_ns,6763
 adccal_tile,bench_workload_start_ns,69
