@@ -58,6 +58,8 @@ Open items:
   half buffer that the tree's balancing aims at on placement estimates. The crossings' timing includes it.
 - Figures on the SRAM views rest on their typical-only models and are estimates (Integration chapter).
 - The sign-off's release bars (`signoff run --release`) have not been applied to either level.
+- The top's hand-off views (LEF abstract, Liberty at SS and FF, the collected netlists, parasitics and constraints that
+  the Integration chapter lists) have not been built; only the tile's views for the top exist.
 
 ## Building and testing
 
