@@ -70,3 +70,8 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_beats_per_kcycle"
 min = 1000
+
+# outline at RTL freeze: 448.52 x 179.82 um, from tiles at 60% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 80700

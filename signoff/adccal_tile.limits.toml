@@ -22,3 +22,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# outline at RTL freeze: 72.306 x 72.360 um, 60% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 5240
