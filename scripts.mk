@@ -18,27 +18,45 @@ $(cell_models): $(kit_models)
 level_name.adccal_tile := tile
 level_name.adccal := top
 scan_files.adccal_tile = $(call scan_netlist,adccal_tile)
-scan_files.adccal = $(call scan_netlist,adccal_tile) $(call scan_netlist,adccal) model/fakeram_256x64.sv model/fakeram_256x128.sv
+scan_files.adccal = $(call scan_netlist,adccal_tile) $(call scan_netlist,adccal)
+scan_models.adccal := model/fakeram_256x64.sv model/fakeram_256x128.sv
 scan_defines.adccal := TOP_LEVEL
 
 # At the top the core clock lags the AXI clock by a quarter of the shift cycle, the side on
 # which a missing lockup latch loses a bit.
 scan_plusargs.adccal := +clk_lag_ns=2.5
 
+# chain definitions of each level, traced from its netlist, for the hand-off
+scan_defs.adccal_tile := $(scan_dir)/adccal_tile/adccal_tile.scandef
+scan_defs.adccal := $(scan_dir)/adccal/adccal.scandef
+
+# shift from the definitions: $(call scan_simulate,LEVEL,NETLISTS,SCANDEF,OUT)
+scan_simulate = { tclsh scripts/scan_bench.tcl $(3) $(4) && \
+	$(call simulate_gates,$(scan_defines.$(1)),$(cell_models) $(2) $(scan_models.$(1)) $(4)/scan_probes.sv scripts/scan_shift_tb.sv,scan_shift_tb,$$(cat $(4)/plusargs.txt) $(scan_plusargs.$(1))); } \
+	> $(4)/shift.log 2>&1
+
 # trace and shift: $(call scan_shift,LEVEL,NETLISTS,OUT)
-# The simulation runs even when the trace fails, so that a bad chain shows in both logs.
-scan_shift = mkdir -p $(3); start=$$(date +%s); \
+# The simulation runs even when the trace fails, so that a bad chain shows in both logs. The
+# definitions keep their name only when both pass, so that no untested file is handed off.
+scan_shift = mkdir -p $(3); start=$$(date +%s); rm -f $(3)/$(1).scandef.failed; \
 	tclsh scripts/scan_chains.tcl $(1) $(3) $(2) > $(3)/trace.log 2>&1; trace=$$?; \
 	grep -h '^FAIL' $(3)/trace.log | head -5; tail -n 1 $(3)/trace.log; \
-	$(call simulate_gates,$(scan_defines.$(1)),$(cell_models) $(2) scripts/scan_shift_tb.sv,scan_shift_tb,$$(cat $(3)/expected.txt) $(scan_plusargs.$(1))) \
-		> $(3)/shift.log 2>&1; shift=$$?; \
+	$(call scan_simulate,$(1),$(2),$(3)/$(1).scandef,$(3)); shift=$$?; \
 	grep -h 'ERROR' $(3)/shift.log | head -5; grep -h 'SCAN SHIFT' $(3)/shift.log | tail -n 1; \
 	echo "scan shift of $(1) ($(2)): trace exit $$trace, simulation exit $$shift, $$(( $$(date +%s) - start )) s"; \
-	test $$trace -eq 0 -a $$shift -eq 0
+	test $$trace -eq 0 -a $$shift -eq 0 || { mv -f $(3)/$(1).scandef $(3)/$(1).scandef.failed 2>/dev/null; false; }
 
-# Each copy with one scan fault must fail.
+# shift of the good netlist against damaged definitions: $(call scan_shift_defs,LEVEL,NETLISTS,SCANDEF,OUT)
+scan_shift_defs = mkdir -p $(4); start=$$(date +%s); \
+	$(call scan_simulate,$(1),$(2),$(3),$(4)); shift=$$?; \
+	grep -h 'ERROR' $(4)/shift.log | head -5; grep -h 'SCAN SHIFT' $(4)/shift.log | tail -n 1; \
+	echo "scan shift of $(1) ($(2)) with $(3): simulation exit $$shift, $$(( $$(date +%s) - start )) s"; \
+	test $$shift -eq 0
+
+# Each copy with one scan fault must fail, in the netlist or in the definitions.
 scan_faults.adccal_tile := cut swap
 scan_faults.adccal := cut swap lockup sync
+scandef_faults := order length
 
 define scan_rules
 .PHONY: scan-shift-$(level_name.$(1))
@@ -48,15 +66,21 @@ scan-shift-$(level_name.$(1)): $(cell_models)
 .PHONY: $(foreach fault,$(scan_faults.$(1)),scan-fault-$(level_name.$(1))-$(fault))
 $(foreach fault,$(scan_faults.$(1)),scan-fault-$(level_name.$(1))-$(fault)): scan-fault-$(level_name.$(1))-%: scan-shift-$(level_name.$(1))
 	mkdir -p $(scan_dir)/faults
-	tclsh tests/cases/scan_fault.tcl $$* $(scan_dir)/$(1)/chains.txt $$(call scan_netlist,$(1)) $(scan_dir)/faults/$(1).$$*.v
+	tclsh tests/cases/scan_fault.tcl $$* $(scan_defs.$(1)) $$(call scan_netlist,$(1)) $(scan_dir)/faults/$(1).$$*.v
 	@if ( $$(call scan_shift,$(1),$$(patsubst $$(call scan_netlist,$(1)),$(scan_dir)/faults/$(1).$$*.v,$$(scan_files.$(1))),$(scan_dir)/faults/$(1).$$*) ); \
+		then echo "scan fault $$* at $(1): not found"; exit 1; else echo "scan fault $$* at $(1): found"; fi
+
+.PHONY: $(foreach fault,$(scandef_faults),scan-fault-$(level_name.$(1))-$(fault))
+$(foreach fault,$(scandef_faults),scan-fault-$(level_name.$(1))-$(fault)): scan-fault-$(level_name.$(1))-%: scan-shift-$(level_name.$(1))
+	tclsh tests/cases/scandef_fault.tcl $$* $(scan_defs.$(1)) $(scan_dir)/faults/$(1).$$*/$(1).scandef
+	@if ( $$(call scan_shift_defs,$(1),$$(scan_files.$(1)),$(scan_dir)/faults/$(1).$$*/$(1).scandef,$(scan_dir)/faults/$(1).$$*) ); \
 		then echo "scan fault $$* at $(1): not found"; exit 1; else echo "scan fault $$* at $(1): found"; fi
 endef
 $(foreach level,adccal_tile adccal,$(eval $(call scan_rules,$(level))))
 
 .PHONY: scan-shift scan-shift-faults
 scan-shift: scan-shift-tile scan-shift-top
-scan-shift-faults: $(foreach level,adccal_tile adccal,$(foreach fault,$(scan_faults.$(level)),scan-fault-$(level_name.$(level))-$(fault)))
+scan-shift-faults: $(foreach level,adccal_tile adccal,$(foreach fault,$(scan_faults.$(level)) $(scandef_faults),scan-fault-$(level_name.$(level))-$(fault)))
 
 # four-state simulation of the RTL through both resets, with traffic and AXI accesses
 reset_dir := build/reset_sim

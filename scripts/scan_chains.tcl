@@ -1,8 +1,7 @@
 # tclsh scripts/scan_chains.tcl LEVEL OUT NETLIST [NETLIST..]
 # Traces every scan chain of LEVEL from its scan_out pin back to its scan_in pin, through
-# buffers, inverters, scan flops, lockup latches and hardened blocks whose netlists are given.
-# Writes OUT/chains.txt and the plusargs OUT/expected.txt, with each chain's length and
-# polarity, for the testbench.
+# buffers, inverters, scan flops, lockup latches and hardened blocks whose netlists are given,
+# and writes the chain definitions OUT/LEVEL.scandef.
 package require json
 
 lassign $argv level out
@@ -123,19 +122,21 @@ proc input_net {module name pin} {
 
 proc cell_of {module name} { lindex [dict get $::instances $module $name] 0 }
 
-# clock port behind a clock pin, through the tree and its gates
+# clock port behind a clock pin, through the tree and its gates, and whether the tree inverts
 proc clock_root {module net} {
+    set inverted 0
     for {set depth 0} {$depth < 64} {incr depth} {
         lassign [driver $module $net] name pin
-        if {$name eq ""} { return $pin }
+        if {$name eq ""} { return [list $pin $inverted] }
         set cell [cell_of $module $name]
         switch -regexp -- $cell {
-            {^(BUF|HB|INV|CKINV)} { set net [input_net $module $name A] }
+            {^(BUF|HB)} { set net [input_net $module $name A] }
+            {^(INV|CKINV)} { set inverted [expr {!$inverted}]; set net [input_net $module $name A] }
             {^ICG} { set net [input_net $module $name CLK] }
-            default { return "" }
+            default { return {"" 0} }
         }
     }
-    return ""
+    return {"" 0}
 }
 
 # what a flop's data pin comes from, through buffers: a port or a flop
@@ -152,8 +153,9 @@ proc data_source {module flop} {
     return {}
 }
 
-# One chain, listed from its scan input on as {kind name clock}, kind being flop or latch.
-# A hardened block's chain is spliced in with its instance path.
+# One chain, listed from its scan input on as {kind name clock clock_inverted to_out}, kind
+# being flop or latch, and to_out telling whether the element's state reaches scan_out
+# inverted. A hardened block's chain is spliced in with its instance path.
 proc trace {module chain} {
     set key [list $module $chain]
     if {[dict exists $::traced $key]} { return [dict get $::traced $key] }
@@ -182,12 +184,12 @@ proc trace {module chain} {
             {^(BUF|HB)} { set net [input_net $module $name A] }
             {^INV} { set inverted [expr {!$inverted}]; set net [input_net $module $name A] }
             {^SDFH} {
-                lappend items [list flop $name [clock_root $module [input_net $module $name CLK]]]
                 set inverted [expr {!$inverted}]
+                lappend items [list flop $name {*}[clock_root $module [input_net $module $name CLK]] $inverted]
                 set net [input_net $module $name SI]
             }
             {^DLL} {
-                lappend items [list latch $name [clock_root $module [input_net $module $name CLK]]]
+                lappend items [list latch $name {*}[clock_root $module [input_net $module $name CLK]] $inverted]
                 set net [input_net $module $name D]
             }
             default {
@@ -197,13 +199,14 @@ proc trace {module chain} {
                         set fault "passes $name, whose chain $inner $inner_fault"
                         break
                     }
-                    set clocks {}
+                    set spliced {}
                     foreach item $inner_items {
-                        lassign $item kind inner_name clock
-                        set port_net [input_net $module $name $clock]
-                        lappend clocks [list $kind $name/$inner_name [clock_root $module $port_net]]
+                        lassign $item kind inner_name clock clock_inverted to_out
+                        lassign [clock_root $module [input_net $module $name $clock]] port port_inverted
+                        lappend spliced [list $kind $name/$inner_name $port \
+                            [expr {$clock_inverted ^ $port_inverted}] [expr {$to_out ^ $inverted}]]
                     }
-                    set items [concat $items [lreverse $clocks]]
+                    set items [concat $items [lreverse $spliced]]
                     set inverted [expr {$inverted ^ $inner_inverted}]
                     dict lappend ::passes [list $module $chain] [list $name $inner]
                     set net [input_net $module $name "$::scan_in_port\[$inner\]"]
@@ -239,9 +242,14 @@ set own_lengths {}
 set tile_lengths {}
 set on_chain {}
 file mkdir $out
-set table [open $out/chains.txt w]
-set expect [open $out/expected.txt w]
-puts $expect "+chains=$chains"
+set definitions [open $out/$level.scandef w]
+puts $definitions "scandef 1"
+puts $definitions "design $level"
+puts $definitions "divider /"
+foreach netlist $netlists {
+    puts $definitions "netlist $netlist [lindex [exec sha256sum $netlist] 0]"
+}
+puts $definitions "chains $chains"
 for {set chain 0} {$chain < $chains} {incr chain} {
     lassign [trace $level $chain] items inverted fault
     set flops [lmap item $items { expr {[lindex $item 0] eq "flop" ? [lindex $item 1] : [continue]} }]
@@ -274,7 +282,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         set first_stage [regexp $scan_last_excluded [lindex $path end]]
         if {[lindex $source 0] eq "port" && [lindex $source 1] in $resets} { set first_stage 1 }
         if {[lindex $source 0] eq "flop" && [llength $path] == 1} {
-            set from [clock_root $level [input_net $level [lindex $source 1] CLK]]
+            set from [lindex [clock_root $level [input_net $level [lindex $source 1] CLK]] 0]
             if {$from ne [lindex $items end 2]} { set first_stage 1 }
         }
         if {$first_stage} { set fault "ends on $last, a synchronizer's first stage" }
@@ -288,14 +296,42 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         if {$found ne $wanted} { set fault "passes [expr {$found eq "" ? "no tile" : $found}], not $wanted" }
     }
 
+    # definitions: segments by clock and edge, lockup latches after the flop that feeds them,
+    # and each element's polarity against scan_in
+    set segments {}
+    set lockups {}
+    set elements {}
+    set position 0
+    foreach item $items {
+        lassign $item kind name clock clock_inverted to_out
+        set polarity [expr {$inverted ^ $to_out}]
+        if {$kind eq "latch"} {
+            lappend lockups "lockup [expr {$position - 1}] $name $clock [expr {$clock_inverted ? "high" : "low"}] $polarity"
+            continue
+        }
+        set edge [expr {$clock_inverted ? "fall" : "rise"}]
+        if {[llength $segments] && [lrange [lindex $segments end] 2 3] eq [list $clock $edge]} {
+            lset segments end 1 $position
+        } else {
+            lappend segments [list $position $position $clock $edge]
+        }
+        lappend elements "flop $position $name $polarity"
+        incr position
+    }
+    puts $definitions "\nchain $chain"
+    puts $definitions "  scan_in $scan_in_port\[$chain\]"
+    puts $definitions "  scan_out $scan_out_port\[$chain\]"
+    puts $definitions "  length $length"
+    puts $definitions "  polarity [expr {$inverted ? "inverting" : "noninverting"}]"
+    foreach segment $segments { puts $definitions "  segment [join $segment]" }
+    foreach record [concat $lockups $elements] { puts $definitions "  $record" }
+    puts $definitions "end"
+
     if {$chain < $scan_chains} { lappend own_lengths $length } else { lappend tile_lengths $length }
-    verdict [expr {$fault eq ""}] "chain $chain: $length flops on [join $domains {, }][expr {$inverted ? ", inverting" : ""}][expr {$fault eq "" ? "" : ", $fault"}]"
-    puts $table [format "%-3d %5d %d %-16s %s %s" $chain $length $inverted [join $domains ,] \
-        [lindex $flops 0] [lindex $flops end]]
-    puts $expect "+length_$chain=$length +invert_$chain=$inverted"
+    set latches [expr {[llength $lockups] ? ", [llength $lockups] lockup latch[expr {[llength $lockups] > 1 ? "es" : ""}]" : ""}]
+    verdict [expr {$fault eq ""}] "chain $chain: $length flops on [join $domains {, }]$latches[expr {$inverted ? ", inverting" : ""}][expr {$fault eq "" ? "" : ", $fault"}]"
 }
-close $table
-close $expect
+close $definitions
 
 # every scan flop on exactly one chain, and each group balanced to one flop
 set flops {}

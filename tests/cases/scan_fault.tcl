@@ -1,23 +1,22 @@
-# tclsh tests/cases/scan_fault.tcl FAULT CHAINS NETLIST COPY
+# tclsh tests/cases/scan_fault.tcl FAULT SCANDEF NETLIST COPY
 # Writes a copy of a stitched netlist with one scan fault, for the scan shift check to fail on.
-# CHAINS is the chain table that the check wrote for the good netlist. FAULT is one of:
+# SCANDEF holds the chain definitions traced from the good netlist. FAULT is one of:
 #   cut     the last flop of chain 1 takes its scan input from a net that nothing drives
 #   swap    the last flops of chains 1 and 2 exchange their scan inputs
 #   lockup  the lockup latch of the last chain is bypassed
 #   sync    the last flop of chain 0 and the core reset synchronizer's first stage exchange
 #           their places in the chains
-lassign $argv fault chains netlist copy
+source scripts/scandef.tcl
+lassign $argv fault definitions netlist copy
 
 set file [open $netlist]
 set text [read $file]
 close $file
 
 set last {}
-set file [open $chains]
-foreach line [split [read $file] "\n"] {
-    if {[llength $line] == 6} { dict set last [lindex $line 0] [lindex $line 5] }
+foreach chain [dict get [scandef_read $definitions] chains] {
+    dict set last [dict get $chain index] [lindex [dict get $chain flops] end 0]
 }
-close $file
 
 proc escaped {name} {
     expr {[regexp {^[A-Za-z_][A-Za-z0-9_]*$} $name] ? $name : "\\$name "}
