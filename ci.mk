@@ -3,7 +3,8 @@ include tools/equiv.mk
 # the bench, its mutants and, from the RTL freeze on, coverage
 CI_FUNCTION_CHECKS := lock,design,bench,mutants,coverage
 
-CI_STEPS := top_function tile_function tile_place tile_equiv tile_early top_early tile_check
+CI_STEPS := top_function tile_function tile_place tile_equiv tile_early top_early tile_check \
+	top_floorplan top_place top_check top_check_fault
 
 # sign-off run: $(call ci_signoff,CONFIG,OPTIONS,OUT)
 # Under --only and --early the best verdict is partial, so a last line without it fails the step.
@@ -31,11 +32,37 @@ ci-top_early: adccal-synth
 # floorplan and scan targets
 ci-tile_check: adccal_tile-check
 
+# top through placement, its layout check, and the check on a damaged copy
+ci-top_floorplan: adccal-floorplan
+ci-top_place: adccal-place
+ci-top_check: adccal-check
+ci-top_check_fault: adccal-check-fault
+
+# A copy of the placed top with a wider die, rst_n on the west edge, a memory turned R180
+# and a tile moved into its channel must fail on each of those four items.
+layout_fault_dir := build/ci/layout_fault
+layout_fault_log := $(layout_fault_dir)/check_layout.log
+layout_faults := 'FAIL outline: die' 'FAIL pins: .*rst_n west' 'FAIL macros: .*u_capture0.u_macro R180' \
+	'FAIL channels: .*no blockage after u_tile0'
+
+.PHONY: adccal-check-fault
+adccal-check-fault: build/adccal/3_place.odb scripts/check_layout.tcl tests/cases/damage_layout.tcl
+	@mkdir -p $(layout_fault_dir)
+	tclsh tests/cases/damage_layout.tcl build/adccal/3_place.def $(layout_fault_dir)/adccal_bad_layout.def
+	@LEVEL=adccal BUILD=build/adccal DEF=$(layout_fault_dir)/adccal_bad_layout.def $(LAYOUT) $(layout_fault_log) \
+		scripts/check_layout.tcl > /dev/null; status=$$?; \
+	grep -h '^FAIL' $(layout_fault_log); \
+	missed=""; for fault in $(layout_faults); do grep -q "^$$fault" $(layout_fault_log) || missed="$$missed, $$fault"; done; \
+	if [ $$status -eq 0 ]; then echo "layout fault: not found"; exit 1; \
+	elif ! grep -q '^FAILED: ' $(layout_fault_log); then echo "layout fault: not found, the check gave no verdict"; exit 1; \
+	elif [ -n "$$missed" ]; then echo "layout fault: not found, no $${missed#, }"; exit 1; \
+	else echo "layout fault: found"; fi
+
 ci:
 	@mkdir -p build/ci; : > build/ci/steps.txt; \
 	passed=0; failed=0; left="$(CI_STEPS)"; \
 	for step in $(CI_STEPS); do \
-		left=$${left#$$step}; start=$$(date +%s); \
+		left=$${left#*$$step}; start=$$(date +%s); \
 		if $(MAKE) --no-print-directory ci-$$step; then result=passed; passed=$$((passed + 1)); \
 		else result=failed; failed=$$((failed + 1)); fi; \
 		echo "ci: $$step $$result in $$(( $$(date +%s) - start )) s" | tee -a build/ci/steps.txt; \
