@@ -142,6 +142,20 @@ $(1)-signoff: build/$(1)/6_final.gds
 $(1)-check: build/$(1)/3_place.odb scripts/check_layout.tcl
 	LEVEL=$(1) BUILD=build/$(1) $$(LAYOUT) build/$(1)/check_layout.log scripts/check_layout.tcl
 
+# the same check on the routed layout
+.PHONY: $(1)-check-routed
+$(1)-check-routed: build/$(1)/6_final.odb scripts/check_layout.tcl
+	DEF=build/$(1)/6_final.def LEVEL=$(1) BUILD=build/$(1) $$(LAYOUT) build/$(1)/check_routed.log scripts/check_layout.tcl
+
+# A copy of the routed layout with one signal wire on M7 must fail it.
+.PHONY: $(1)-check-routed-fault
+$(1)-check-routed-fault: build/$(1)/6_final.odb
+	mkdir -p build/$(1)/faults
+	tclsh tests/cases/lift_wire.tcl build/$(1)/6_final.def M7 build/$(1)/faults/lifted_wire.def
+	@if DEF=build/$(1)/faults/lifted_wire.def LEVEL=$(1) BUILD=build/$(1) $$(LAYOUT) build/$(1)/faults/check_lifted.log scripts/check_layout.tcl > /dev/null; \
+		then echo "routed check with a wire on M7: not found"; exit 1; \
+		else grep -h '^FAIL' build/$(1)/faults/check_lifted.log; echo "routed check with a wire on M7: found"; fi
+
 # constraints and taps before routing
 $(1)-early: build/$(1)/3_place.odb
 	signoff run signoff/$(1).toml --early build/$(1)/3_place.def --out $$(early_out.$(1))
@@ -197,6 +211,11 @@ build/adccal_tile/adccal_tile_ff.lib: build/adccal_tile/adccal_tile_tt.lib
 .PHONY: adccal_tile-abstract
 adccal_tile-abstract: $(views.adccal)
 
+# every level to GDS, its whole sign-off and the project's own scripts, one summary at the end
+.PHONY: signoff
+signoff:
+	scripts/signoff_all.sh build/signoff_all $(SIGNOFF_STEPS)
+
 # continuous integration and equivalence
 -include ci.mk
 
@@ -205,3 +224,9 @@ adccal_tile-abstract: $(views.adccal)
 
 # flat timing across the levels and the accumulator loop report
 -include timing.mk
+
+# the hand-off views against the routed levels
+-include viewcheck.mk
+
+# views for the integration of the block
+-include handoff.mk

@@ -266,7 +266,16 @@ foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    foreach layer_name [lsort -unique [lmap shape [$wire getShapes] { [$shape getTechLayer] getName }]] {
+    set wire_layers {}
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set step [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$step in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+                          $odb::dbWireDecoder_VWIRE $odb::dbWireDecoder_RECT]} {
+            dict set wire_layers [[$decoder getLayer] getName] 1
+        }
+    }
+    foreach layer_name [dict keys $wire_layers] {
         set layer [$tech findLayer $layer_name]
         if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $top_level} { lappend high "[$net getName] $layer_name" }
     }

@@ -1,0 +1,155 @@
+#!/usr/bin/env bash
+# scripts/signoff_all.sh OUT [STEP..]
+# Builds every level to GDS, runs the whole sign-off of each and then the project's own scripts
+# on the routed levels. Each step runs under a time limit and must print its verdict; the run
+# goes on after a failed step, so that one summary lists every verdict, and exits 1 if any
+# step failed, timed out or printed no verdict.
+set -uo pipefail
+
+out=$1
+shift
+mkdir -p "$out"
+summary=$out/summary.txt
+: > "$summary"
+failed=0
+
+# step NAME MINUTES COMMAND: runs COMMAND under the limit, its output in OUT/NAME.log
+step() {
+    local name=$1 minutes=$2 command=$3 start status
+    if [ -n "${only:-}" ] && [[ " $only " != *" $name "* ]]; then return 0; fi
+    start=$(date +%s)
+    echo "== $name: $command" | tee -a "$out/progress.log"
+    timeout --kill-after=60 "$((minutes * 60))" bash -c "$command" > "$out/$name.log" 2>&1
+    status=$?
+    seconds=$(( $(date +%s) - start ))
+    if [ $status -eq 124 ] || [ $status -eq 137 ]; then
+        verdict="FAIL (timed out after $minutes min)"
+    elif [ $status -ne 0 ]; then
+        verdict="FAIL (exit $status)"
+    else
+        verdict=$(verdict_$name "$out/$name.log")
+    fi
+    case $verdict in PASS*) ;; *) failed=1 ;; esac
+    printf '%-16s %6d s  %s\n' "$name" "$seconds" "$verdict" | tee -a "$summary" "$out/progress.log"
+}
+
+# verdicts, each read from its step's log
+need() {
+    local log=$1 count=$2 pattern=$3 found
+    found=$(grep -c -E "$pattern" "$log")
+    [ "$found" -eq "$count" ]
+}
+
+built() {
+    local level=$1
+    if [ -s build/$level/6_final.gds ] && [ build/$level/6_final.gds -nt build/$level/6_final.def ]; then
+        echo "PASS: build/$level/6_final.gds, $(stat -c %s build/$level/6_final.gds) bytes"
+    else
+        echo "FAIL: no GDS newer than the final DEF of $level"
+    fi
+}
+verdict_tile() { built adccal_tile; }
+verdict_top() { built adccal; }
+
+signed_off() {
+    local line
+    line=$(tail -n 1 "$1")
+    case $line in
+        "SIGNOFF PASS"*) echo "PASS: $line" ;;
+        SIGNOFF*) echo "FAIL: $line" ;;
+        *) echo "FAIL: no verdict line" ;;
+    esac
+}
+verdict_tile_signoff() { signed_off "$1"; }
+verdict_top_signoff() { signed_off "$1"; }
+
+verdict_flat_timing() {
+    if need "$1" 2 '^flat_timing at (SS|FF): exit 0,'; then
+        echo "PASS: $(grep -h -E '^(setup|hold) ' runs/flat_timing_ss.txt | head -2 | awk '{printf "SS %s %s ps; ", $1, $2}')$(grep -h -E '^hold ' runs/flat_timing_ff.txt | head -1 | awk '{printf "FF %s %s ps", $1, $2}')"
+    else
+        echo "FAIL: not both corners passed"
+    fi
+}
+
+verdict_loop_report() {
+    local expected found worst
+    expected=$(sed -n 's/^Accumulators expected: \([0-9]*\) .*/\1/p' runs/loop_report.txt)
+    found=$(sed -n 's/.*With a feedback path: \([0-9]*\)\..*/\1/p' runs/loop_report.txt)
+    worst=$(sed -n 's/^Worst feedback slack: \(-\?[0-9.]*\) ps.*/\1/p' runs/loop_report.txt)
+    if ! need "$1" 1 '^loop_report at SS: exit 0,'; then
+        echo "FAIL: no passing loop report"
+    elif [ -z "$found" ] || [ -z "$worst" ] || [ "$expected" != 384 ] || [ "$found" -lt 384 ]; then
+        echo "FAIL: ${found:-no} of ${expected:-no} accumulators with a feedback path"
+    elif awk -v slack="$worst" 'BEGIN { exit !(slack < 0) }'; then
+        echo "FAIL: worst feedback slack $worst ps"
+    else
+        echo "PASS: $found of 384 accumulators, worst slack $worst ps"
+    fi
+}
+
+verdict_vt_final() {
+    if need "$1" 2 '^PASS vt'; then
+        echo "PASS: SLVT $(grep -h '^PASS vt' "$1" | sed -E 's/^PASS vt: ([a-z_]+), SLVT [0-9]+ of [0-9]+ cells \(([0-9.]+%)\).*/\1 \2/' | paste -sd, - | sed 's/,/, /g')"
+    else
+        echo "FAIL: not two passing levels"
+    fi
+}
+
+verdict_clock_report() {
+    if need "$1" 4 '^clock_tree at (SS|FF): exit 0,'; then
+        echo "PASS: two levels at SS and FF within their skew limits"
+    else
+        echo "FAIL: not four passing reports"
+    fi
+}
+
+verdict_scan_shift() {
+    if need "$1" 2 '^scan shift of .*: trace exit 0, simulation exit 0' && need "$1" 2 'SCAN SHIFT PASS'; then
+        echo "PASS: every chain of both final netlists"
+    else
+        echo "FAIL: not both levels passed"
+    fi
+}
+
+verdict_reset_sim() {
+    if need "$1" 1 '^reset simulation: exit 0' && need "$1" 1 'RESET SIM PASS'; then
+        echo "PASS: no unknown control output"
+    else
+        echo "FAIL: no passing verdict"
+    fi
+}
+
+verdict_routed_check() {
+    if need "$1" 2 '^PASSED \(build/adccal(_tile)?/6_final.def\)'; then
+        echo "PASS: both routed levels"
+    else
+        echo "FAIL: not both levels passed"
+    fi
+}
+
+only="$*"
+
+# layout of every level, tile first, since the top reads its views
+step tile 90 "make tile"
+step top 120 "make top"
+
+# whole sign-off of each level, one at a time
+step tile_signoff 60 "make adccal_tile-signoff"
+step top_signoff 150 "make adccal-signoff"
+
+# the project's own scripts on the routed levels
+step flat_timing 30 "make flat-timing"
+step loop_report 30 "make loop-report"
+step vt_final 20 "make vt-final"
+step clock_report 30 "make clock-report"
+step scan_shift 30 "make scan-shift"
+step reset_sim 20 "make reset-sim"
+step routed_check 20 "make adccal_tile-check-routed adccal-check-routed"
+
+echo | tee -a "$summary"
+if [ $failed -eq 0 ]; then
+    echo "make signoff: every step passed" | tee -a "$summary"
+else
+    echo "make signoff: FAILED" | tee -a "$summary"
+fi
+exit $failed
