@@ -76,7 +76,8 @@
       "+test=torn",
       "+test=capture",
       "+test=saturate",
-      "+test=close"
+      "+test=close",
+      "+test=meet"
     ]
   },
   "spec": "doc/specification.rst",

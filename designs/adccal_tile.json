@@ -62,7 +62,8 @@
       "+test=torn",
       "+test=capture",
       "+test=saturate",
-      "+test=close"
+      "+test=close",
+      "+test=meet"
     ]
   },
   "spec": "doc/specification.rst",

@@ -17,8 +17,13 @@ every sum of every window. The tile then caught 30 of 30 and 20 of 20.
    PASS  mutants      2 of 2 items passed, 142 s      (tile)
    PASS  mutants      2 of 2 items passed, 288 s      (top)
 
-Three mutants of the top survive. Each is argued below to change no output, but the
-command's proof did not settle them, so they stay listed.
+Two mutants of the top survive. Each is argued below to change no output, but the
+command's proof did not settle them, so they stay listed. A third, the load of slice 40's
+codes in ``u_lms.u_codes`` with its write enable stuck at 1, was first listed here with the
+argument that it loads only a code's own value. That was wrong. The load then also fires
+while the walk or a refresh stands at slice 40 without writing, and takes the code plus the
+head of the correction queue, which is left over from an earlier walk and is not reset. The
+check now reports it caught by the ``axi_reset`` run (run 022).
 
 ===================================================  ===========================================
 Survivor                                             Why no run can see it
@@ -26,15 +31,11 @@ Survivor                                             Why no run can see it
 ``u_capture3.read_pending`` stuck at 1               the wrapper's read register then also loads
                                                      in the cycles after a read, but the capture
                                                      unit takes the word on the edge after the
-                                                     read, before any later load
-``u_lms.u_codes`` slice 40 load with its             the load then also fires when the walk or
-enable stuck at 1                                    an AXI write addresses slice 40 without a
-                                                     write, and the value loaded is the code's
-                                                     own, because an unchanged code is not
-                                                     written
-``u_regs.capture_wait`` stuck at 1                   the capture unit returns a done pulse only
-                                                     for a request that regs is waiting for, and
-                                                     an AXI reset cancels a request in flight
+                                                     register's first load, before any later one
+``u_regs.capture_wait`` stuck at 1 in                the capture unit returns a done pulse only
+``capture_wait & capture_read_done``                 for a request that regs is waiting for, and
+                                                     an AXI or core reset clears both sides in
+                                                     the same cycle
 ===================================================  ===========================================
 
 ==============================  ============  ============
@@ -42,7 +43,7 @@ Figure                          Before        After
 ==============================  ============  ============
 Tile, caught of 30 (all)        23            30
 Tile, caught of 20 (control)    not reported  20
-Top, caught of 30 and of 20     passed        passed, 3 survivors
+Top, caught of 30 and of 20     passed        passed, 2 survivors
 ==============================  ============  ============
 
 Not run: the command's coverage check, which comes with the RTL freeze.

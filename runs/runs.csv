@@ -20,3 +20,4 @@ run,date,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2,n
 019,2026-12-20,adccal,GDS,54.6,0,3.2,7 edges over the reserve,0,56287,"flow slacks; M8 and M9 straps of 2 um at 6.25 um; 40 ps clock pin skew on every crossing; first whole sign-off FAIL on electrical (scan_en slew, axi_rst_n bare), fixed at the hold stage"
 020,2026-12-20,adccal_tile,sign-off,28.3,0,8.1,0,0,3304,"whole sign-off with --record and the close run: SIGNOFF PASS"
 021,2026-12-20,adccal,sign-off,68.9,0,2.9,-,0,-,"whole sign-off with --record: SIGNOFF PASS; drop VDD 0.88%, VSS 1.80%"
+022,2026-12-20,adccal,function,-,-,-,-,-,-,"mutants with the new meet run: top 29 of 30 and 19 of 20, the same 2 survivors; tile 30 of 30 and 20 of 20"

@@ -1307,6 +1307,7 @@ package adccal_bench_pkg;
         "capture": test_capture();
         "saturate": test_saturate();
         "close": test_close();
+        "meet": test_meet();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       finish();

@@ -883,3 +883,174 @@
       require_sums_per_window(4, 96);
       require_every_sum();
     endtask
+
+    // back-to-back capture reads that alternate macro 3 with the other macros
+    task capture_pairs(int count, bit during);
+      for (int k = 0; k < count && (!during || capture_active); k++) begin
+        int entry = (k * 71 + 9) % 256;
+        check_capture(entry, 3, k % 4, during);
+        check_capture((entry + 1) % 256, k % 3, (k + 1) % 4, during);
+        check_capture(entry, 3, (k + 2) % 4, during);
+      end
+    endtask
+
+    // the capture's first beat, once beats have followed the start
+    task capture_first_beat();
+      while (capture_response_edge < 0 || log.count() < log.first_at(capture_response_edge + 1) + 4)
+        @(posedge bus.clk);
+      read_capture_beat();
+    endtask
+
+    // the walk's position estimated from its first port write, which the walk's stalls only delay
+    task wait_walk(int close, int position);
+      int first_edge = NEVER;
+      int first_position = 0;
+      while (bus.cycle < close + drain_max + WALK_SPAN) begin
+        if (first_edge == NEVER && last_trim_edge > close + drain_min) begin
+          first_edge = last_trim_edge;
+          first_position = last_trim_position;
+        end
+        if (last_trim_edge > close + drain_min && last_trim_position >= position)
+          break;
+        if (first_edge != NEVER && first_position + bus.cycle - first_edge >= position)
+          break;
+        @(posedge bus.clk);
+      end
+    endtask
+
+    // a write of one of slice 40's codes, with the value that the register holds or another
+    task slice_forty_write(int position, bit change);
+      int value = port_code[position];
+      if (change)
+        value = value > 0 ? value - 3 : value + 3;
+      write_register(code_address(position), 32'(value));
+    endtask
+
+    task test_meet();
+      int close;
+      int capture_end;
+      int refresh_edge;
+      bit cancelled;
+      logic [31:0] status;
+      logic [31:0] data;
+      logic [31:0] high;
+      logic [1:0] response;
+      int handshake;
+      int done;
+      int oldest;
+      int newest;
+      int matched;
+      watchdog_limit = 20000;
+
+      channel.closed_loop = 0;
+      configure(10, 9, 7, 7, 7);
+      enable_held(32'h1);
+      traffic_per_mille = 1000;
+
+      // a capture at full rate, so that every entry holds a known beat
+      start_capture();
+      capture_first_beat();
+      while (capture_active)
+        @(posedge bus.clk);
+      wait_cycles(16);
+
+      // a capture with gaps, read while it writes and after it ends
+      traffic_per_mille = 360;
+      start_capture();
+      capture_first_beat();
+      capture_pairs(16, 1);
+      while (capture_active)
+        @(posedge bus.clk);
+      wait_cycles(16);
+      capture_pairs(12, 0);
+      write_register(STATUS, 32'h4);
+
+      // a capture read waiting behind a full-rate capture when the AXI reset comes
+      traffic_per_mille = 1000;
+      wait_closed(2);
+      close = closed[1].close_edge;
+      wait_until(close + 64);
+      start_capture();
+      capture_first_beat();
+      fork
+        begin
+          axi_read(capture_address(250, 3, 3), data, response, handshake, done);
+          cancelled = axi_aborted;
+        end
+        begin
+          while (bus.cycle < close + 110)
+            @(posedge bus.clk);
+          assert_axi_reset(20);
+        end
+      join
+      if (!cancelled)
+        fail($sformatf("the capture read completed at edge %0d before the AXI reset at edge %0d", done,
+                       axi_fall_edge));
+
+      // in the first cycle after the reset, then a bank read that waits past the capture's end
+      read_register(STATUS, status);
+      $display("STATUS %08h at the first read after the AXI reset (pin high at edge %0d)", status,
+               axi_release_edge);
+      if (!status[8] || !status[9])
+        fail($sformatf("STATUS %08h after an AXI reset during a capture and a drain", status));
+      wait_until(close + 280);
+      axi_read(sum_address(4, 50, 0), data, response, handshake, done);
+      capture_end = log.accept_edge[capture_first + 255];
+      $display("sum read from edge %0d to %0d, last captured beat at edge %0d", handshake, done, capture_end);
+      if (handshake > capture_end || done < capture_end + CAPTURE_DELAY)
+        fail("bench: the sum read did not wait across the end of the capture");
+      axi_read(sum_address(4, 50, 1), high, response, handshake, done);
+      oldest = maximum(drained_by(handshake), 0);
+      newest = drainable_by(done);
+      matched = -1;
+      for (int j = oldest; j <= newest; j++)
+        if (closed[j].sum[4][50] == {high, data})
+          matched = j;
+      if (matched < 0)
+        fail($sformatf("S4[50] read %08h_%08h after the AXI reset, expected%s", high, data,
+                       sum_expectation(4, 50, oldest, newest)));
+      else
+        count_sum(4, 50, matched, oldest == newest);
+
+      // the cancelled read's entry, then the capture's status
+      while (capture_active)
+        @(posedge bus.clk);
+      wait_cycles(16);
+      check_capture(250, 3, 3);
+      check_capture(3, 0, 0);
+      expect_register(STATUS, 32'h4, 32'h104);
+      write_register(STATUS, 32'h4);
+
+      // slice 40's codes written ahead of the walk, as it comes to them and after it
+      wait_closed(3);
+      wait_walk(closed[2].close_edge, 90);
+      slice_forty_write(120, 0);
+      slice_forty_write(121, 1);
+      slice_forty_write(122, 0);
+      wait_closed(4);
+      wait_walk(closed[3].close_edge, 112);
+      slice_forty_write(120, 1);
+      slice_forty_write(121, 0);
+      slice_forty_write(122, 1);
+      wait_closed(5);
+      wait_walk(closed[4].close_edge, 114);
+      slice_forty_write(122, 0);
+      slice_forty_write(120, 0);
+      slice_forty_write(121, 1);
+
+      // and as a refresh comes to them
+      while (bus.cycle < closed[4].close_edge + drain_max + WALK_SPAN + 16)
+        @(posedge bus.clk);
+      write_register(CMD, 32'h2);
+      refresh_edge = bus.cycle;
+      while ((last_trim_edge <= refresh_edge || last_trim_position < 112) && bus.cycle < refresh_edge + REFRESH_SPAN)
+        @(posedge bus.clk);
+      slice_forty_write(120, 1);
+      slice_forty_write(121, 0);
+      slice_forty_write(122, 0);
+      quiesce();
+      $display("slice 40 code writes: %0d walk updates discarded, %0d writes corrected by the walk",
+               matcher.reading[0].discards, matcher.reading[0].corrections);
+      if (matcher.reading[0].corrections == 0)
+        fail("bench: no code write of slice 40 came ahead of the walk");
+    endtask
