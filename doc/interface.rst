@@ -124,13 +124,16 @@ pins. Both reset pins are synchronized inside the block by two flip-flops in the
 take effect a few cycles after the pin changes. Either reset must be held low for at least 16 core cycles. Count the first edge
 of ``clk`` at which ``rst_n`` is sampled high as edge 1. The core logic leaves reset after edge 4, and a beat is accepted from
 edge 5 on. Both resets must be applied after power-up, and the outputs are not defined until the reset has reached the
-logic behind them.
+logic behind them. The two resets may overlap and may be released in either order. The testbench applies each reset
+alone and both together from power-up; overlapping resets released in either order are not simulated.
 
 A core reset alone (``rst_n`` low, ``axi_rst_n`` high):
 
 - drops every beat offered on ``obs_*`` and abandons any window, drain, walk, capture or refresh in progress,
 - sets every register of the core domain to its reset value, the 192 trim codes to 0 among them,
 - keeps ``trim_strobe`` low,
+- clears ``STATUS.WINDOW_DONE`` and ``CTRL.IRQ_EN``, so ``irq`` falls within two AXI cycles of the core logic entering
+  reset,
 - makes the AXI slave hold ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` low. The slave sees the reset two core
   cycles before the core logic enters it and releases the ready outputs only after the core logic has left it, so no transfer
   is accepted while the logic behind it is in reset. A transaction accepted before the reset still completes, with response
@@ -145,7 +148,37 @@ capture read that waits behind the drain or the walk is cancelled. Calibration, 
 the reset the first access behaves as after power-up and never returns data of a read from before the reset. ``irq`` follows
 ``STATUS.WINDOW_DONE`` and ``CTRL.IRQ_EN`` again within two AXI cycles of the slave leaving reset.
 
-The pass-through stages have no reset and pass data during either reset.
+The pass-through stages have no reset and pass data during either reset. The outputs behave as follows while one reset
+is applied alone:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 38 32
+
+   * - Outputs
+     - Core reset alone
+     - AXI reset alone
+   * - ``trim_strobe``
+     - 0
+     - unaffected
+   * - ``trim_slice``, ``trim_kind``, ``trim_code``
+     - undefined, as whenever ``trim_strobe`` is low
+     - unaffected
+   * - ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``
+     - 0
+     - 0
+   * - ``s_axi_bvalid``, ``s_axi_bresp``, ``s_axi_rvalid``, ``s_axi_rresp``, ``s_axi_rdata``
+     - as in operation, with SLVERR and read data 0 for a transaction in progress
+     - 0 (no response, OKAY, data 0)
+   * - ``irq``
+     - 0
+     - 0
+   * - ``pass_out``
+     - ``pass_in`` delayed by two cycles
+     - ``pass_in`` delayed by two cycles
+   * - ``scan_out``
+     - undefined
+     - undefined
 
 Observation input
 -----------------
@@ -195,7 +228,7 @@ For each slice s of a window, the block forms these sums over the window's beats
      - 32
    * - S1
      - x[s] d[s]
-     - -127 to 128
+     - -128 to 128
      - 33
    * - S2
      - x[s] (d[s+1] - d[s-1])
@@ -247,9 +280,10 @@ to 63 (offset) or -32 to 31 (gain, skew). A loop whose enable in the window's co
 A code whose new value differs from its register is written to the register and on the trim port in the same cycle. An
 unchanged code is not written. The walk ends after the skew code of slice 63, and ``STATUS.WINDOW_DONE`` is then set.
 
-The trim port carries one write per cycle at most: ``trim_strobe`` is high for one cycle with ``trim_slice``, ``trim_kind`` and
-``trim_code``. The other outputs are undefined while ``trim_strobe`` is low. Every change of a code register appears on the
-trim port, in the order in which the registers change.
+The trim port carries one write per cycle at most. Each cycle in which ``trim_strobe`` is high is one write, given by
+``trim_slice``, ``trim_kind`` and ``trim_code`` in that cycle, and writes may follow in consecutive cycles. The other
+outputs are undefined while ``trim_strobe`` is low. The port has no back-pressure, so the receiver must take every
+strobe. Every change of a code register appears on the trim port, in the order in which the registers change.
 
 An AXI write of a code sets the code register and produces a trim write with the new value, even when the value is unchanged.
 It takes the port, and the sequencer stalls for that cycle. If the sequencer was about to update the same code in that cycle,
@@ -302,73 +336,90 @@ Registers
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 18 8 62
+   :widths: 12 16 8 12 52
 
    * - Offset
      - Name
      - Access
+     - Reset
      - Fields
    * - 0x0000
      - ``ID``
      - RO
+     - 0xADCC0103
      - [31:16] 0xADCC, [15:8] 0x01, [7:0] L
    * - 0x0004
      - ``CTRL``
      - RW
-     - [0] ``CAL_EN`` calibration enable, reset 0; [1] ``IRQ_EN`` interrupt enable, reset 0
+     - 0x00000000
+     - [0] ``CAL_EN`` calibration enable, [1] ``IRQ_EN`` interrupt enable
    * - 0x0008
      - ``CMD``
      - WO
+     - 0x00000000
      - [0] ``CAPTURE_START``, [1] ``REFRESH``; write 1 to act; reads 0
    * - 0x000C
      - ``STATUS``
      - RW1C, RO
+     - 0x00000800
      - [0] ``WINDOW_DONE``, [1] ``BAD_DECISION``, [2] ``CAPTURE_DONE`` (sticky, write 1 to clear); [8] ``CAPTURE_BUSY``,
-       [9] ``DRAIN_BUSY``, [10] ``WALK_BUSY``, [11] ``REFRESH_BUSY`` (read-only)
+       [9] ``DRAIN_BUSY``, [10] ``WALK_BUSY``, [11] ``REFRESH_BUSY`` (read-only); ``REFRESH_BUSY`` stays 1 from a core
+       reset until the refresh that follows it ends
    * - 0x0010
      - ``WINDOW``
      - RW
-     - [4:0] W, reset 10; a write below 10 stores 10 and above 24 stores 24
+     - 0x0000000A
+     - [4:0] W; a write below 10 stores 10 and above 24 stores 24
    * - 0x0014
      - ``SHIFT``
      - RW
-     - [5:0] offset shift, reset 10; [13:8] gain shift, reset 12; [21:16] skew shift, reset 12; a field above 47 stores 47
+     - 0x000C0C0A
+     - [5:0] offset shift, [13:8] gain shift, [21:16] skew shift; a field above 47 stores 47
    * - 0x0018
      - ``LOOP_EN``
      - RW
-     - [0] offset, [1] gain, [2] skew loop enable, reset 0
+     - 0x00000000
+     - [0] offset, [1] gain, [2] skew loop enable
    * - 0x001C
      - ``WIN_COUNT``
      - RO
+     - 0x00000000
      - windows closed since the core reset
    * - 0x0020
      - ``BEAT_COUNT``
      - RO
+     - 0x00000000
      - beats accepted since the core reset
    * - 0x0024
      - ``WIN_INFO``
      - RO
+     - 0x00000000
      - newest drained window: [4:0] its W, [8] ``FRESH``, [16] ``VALID`` (a window has been drained since the core reset)
    * - 0x0028
      - ``WIN_FIRST_BEAT``
      - RO
+     - 0x00000000
      - number of the first beat of the newest drained window
    * - 0x002C
      - ``CAPTURE_BEAT``
      - RO
+     - 0x00000000
      - number of the first beat of the newest capture
    * - 0x1000 + 16s + 4k
      - ``CODE``
      - RW
+     - 0x00000000
      - trim code of slice s (0 to 63) and kind k (0 offset, 1 gain, 2 skew), sign-extended to 32 bits; a write takes bits
        [6:0] (offset) or [5:0] (gain, skew) as the code; k = 3 is unmapped
    * - 0x4000 + 0x200i + 8s + 4w
      - ``SUM``
      - RO
+     - undefined
      - sum S\ *i* (i = 0 to 2+L) of slice s, word w (0 low, 1 high); i above 2+L is unmapped
    * - 0x8000 + 64e + 16m + 4w
      - ``CAPTURE``
      - RO
+     - undefined
      - capture entry e (0 to 255), samples of slices 16m+4w to 16m+4w+3, the lowest slice in bits [7:0]
 
 All other offsets are unmapped. Every core-domain register returns to its reset value at a core reset, and no register is
@@ -409,6 +460,10 @@ Requests that meet
      - Ignored.
    * - ``CMD.REFRESH`` during a walk or a refresh
      - Waits for the walk; merged with a refresh that is running or waiting.
+   * - Walk and refresh due in the same cycle
+     - The walk runs first and the refresh follows it.
+   * - Write of 1 to a ``STATUS`` flag in the core cycle in which its event occurs
+     - The flag stays set.
    * - Illegal decision code 10
      - Taken as 0 in every sum; ``STATUS.BAD_DECISION`` is set.
    * - Correction beyond the code range

@@ -16,7 +16,7 @@ Data flow
 A beat is one cycle of ADC output: 64 consecutive samples of 8 bits and their 64 PAM3 decisions of 2 bits, 640 bits in
 all, aligned by the receive DSP. The block accepts a beat in every core cycle without back-pressure. The ADC delivers
 about 0.36 beats per core cycle on average, so every sample is used. In the testbench's workload run the block accepts
-1,000 beats in every 1,000 core cycles.
+1,000 beats in every 1,000 core cycles (run 021).
 
 A beat enters on the west edge and is registered next to the pins by the ingress feeder. The feeder holds beat n until
 beat n+1 is accepted, because the products of the highest slices use samples and decisions of the next beat. It then sends
@@ -335,18 +335,55 @@ so a crossing path keeps its margin at either extreme. The Liberty view of a blo
 so the Integration chapter states the limit as a requirement on the chip.
 
 The top's tree must reach each tile's clock pin earlier than the top's own registers by the tile's internal insertion
-delay, which the tile's Liberty view gives. The top's own registers are therefore clocked late, about 375 ps after the
-pin in run 004. A mismatch shows only in flat timing across both levels. On the routed levels of run 019 the tiles'
-registers are clocked 3.1 to 5.7 ps ahead of the top's at SS and 1.1 to 4.2 ps ahead at FF (``runs/flat_timing_ss.txt``
-and ``runs/flat_timing_ff.txt``). The tile's abstract
-and its Liberty views at SS, TT and FF are written from the tile's latest layout, each corner in a session of its own,
-from constraints without the ports' driving cells.
+delay, which the tile's Liberty view gives. The top's own registers are therefore clocked late, 366.9 ps after the pin
+on average at SS in the routed top, while the tiles' clock pins are reached at 195 to 198 ps (run 021). A mismatch shows
+only in flat timing across both levels. On the routed levels the tiles' registers are clocked 3.1 to 5.7 ps ahead of the
+top's at SS and 1.1 to 4.2 ps ahead at FF (run 021, ``runs/flat_timing_ss.txt`` and ``runs/flat_timing_ff.txt``). The
+tile's abstract and its Liberty views at SS, TT and FF are written from the tile's latest layout, each corner in a session
+of its own, from constraints without the ports' driving cells.
 
-The AXI tree is balanced against the core tree at the east region's registers. Built from its own pin it ends after 95 to
-99 ps (run 004), so after the trees are built buffers are added at the AXI root until the mean arrival at the AXI
-registers is within half a buffer of that at the register block. About 11 buffers are needed (runs 004 and 013). The
-balance is judged on placement estimates. On the routed top of run 019 the AXI registers are clocked 22.4 ps after the
-register block at SS and 13.7 ps after it at FF (``runs/clock_tree.txt``), which the crossing paths' timing includes.
+The AXI tree is balanced against the core tree at the east region's registers. Built from its own pin it ends after 95
+to 99 ps (run 004), so after the trees are built buffers are added at the AXI root until the mean arrival at the AXI
+registers is within half a buffer of that at the register block. About 11 buffers were needed at placement (runs 004 and
+013), and the routed top has 12 (run 021). The balance is judged on placement estimates. On the routed top the AXI
+registers are clocked 22.4 ps after the register block at SS and 13.7 ps after it at FF (run 021,
+``runs/clock_tree.txt``), which the crossing paths' timing includes.
+
+The tree builder is bounded to 25 ps of skew in the tile and 30 ps at the top. The routed trees measure as follows
+(run 021). Insertion is the delay from the clock pin to the rising-edge registers, without clock gates, memories and
+tiles, and skew is its spread.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 16 16 16 16
+
+   * - Tree
+     - Registers
+     - Insertion at SS (ps)
+     - Skew at SS (ps)
+     - Insertion at FF (ps)
+     - Skew at FF (ps)
+   * - ``clk`` of the tile
+     - 4,286
+     - 168.2 to 179.3
+     - 11.1
+     - 96.8 to 108.8
+     - 12.0
+   * - ``clk`` of the top
+     - 8,659
+     - 357.2 to 382.1
+     - 24.9
+     - 207.5 to 226.3
+     - 18.7
+   * - ``axi_clk`` of the top
+     - 78
+     - 386.1 to 387.7
+     - 1.6
+     - 225.8 to 228.0
+     - 2.2
+
+At SS the memories' clock pins are reached from 2.1 ps before to 8.3 ps after the mean arrival at the top's ``clk``
+registers (run 021).
 
 Each reset pin is asynchronous to its clock. It passes a two-stage ``adccal_sync`` in its own domain and is then used as a
 synchronous reset, because no ASAP7 scan flop has an asynchronous reset. The AXI slave sees the synchronized core reset
@@ -466,7 +503,8 @@ differ by mode, are given in the Integration chapter (Scan).
 The one-cycle accumulator loop is the design's hardest timing. It spans 64(3+L) accumulators and 14,016 accumulator bits
 at L = 3, under the SLVT limit below. A script lists, from the signed-off top, the worst feedback path of every
 accumulator with its slack at SS and the Vt mix of its cells. The loop report passes when it lists every accumulator and
-no slack is negative. It has not been produced yet.
+no slack is negative. On the routed levels it lists all 384 accumulators, with a worst feedback slack of +43.1 ps, and
+31.5% of the cells on these paths are SLVT (run 021).
 
 Placed timing
 ~~~~~~~~~~~~~
@@ -502,8 +540,53 @@ the tile's views from its global route and with the macros' typical-only views, 
      - -83.9 ps
 
 With the macros' clock to output taken 80 ps later than sign-off takes it, the paths from the macro outputs keep +464 ps
-at global route (run 013). They therefore keep more than the 80 ps of extra slack that the budget asks for. Hold has not
-been repaired and the FF corner has not been timed. Detailed route and DRC have not been run.
+at global route (run 013). They therefore keep more than the 80 ps of extra slack that the budget asks for. Hold repair,
+the FF corner, detailed route and DRC follow in the routed runs below.
+
+Routed timing
+~~~~~~~~~~~~~
+
+Both levels have been routed to GDS and signed off. Sign-off times them at SS and FF with extracted parasitics, and the
+table gives setup at SS and hold at FF, the worst corner of each. The top is timed with the routed tile's views and the
+macros' typical-only views, and flat timing joins the routed netlists and parasitics of both levels, so every figure
+that involves the macros is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``adccal_tile``
+     - ``adccal``
+   * - Worst setup slack at SS, sign-off
+     - +28.3 ps (run 020)
+     - +68.9 ps (run 021)
+   * - Worst hold slack at FF, sign-off
+     - +8.1 ps (run 020)
+     - +2.9 ps (run 021)
+   * - Total negative slack
+     - 0 (run 020)
+     - 0 (run 021)
+   * - Worst setup slack at SS and hold slack at FF, flat across both levels
+     -
+     - +20.1 ps and +3.2 ps (run 021)
+   * - Cells added by hold repair
+     - 981 buffers (run 016)
+     - 8,623 (run 019)
+   * - Gcell edges over the router's reserve after hold repair
+     - 0 (run 016)
+     - 7, one track each, in the spine (run 019)
+   * - Detailed route violations
+     - 0 (run 016)
+     - 0 (run 019)
+   * - Verdict
+     - SIGNOFF PASS (run 020)
+     - SIGNOFF PASS (run 021)
+
+The flow's own timing of the routed top takes the macros' clock to output 80 ps later than sign-off does and still gives
++54.6 ps of setup at SS (run 019), so the paths from the macro outputs keep the extra slack that the budget asks for. The
+worst setup path of the top runs from the AXI phase flop into the register block, because every crossing carries the
+40 ps of clock pin skew.
 
 Power and IR drop
 -----------------
@@ -515,12 +598,12 @@ tile takes the smaller share because its grid is short and fed from above over i
 whole block's current sideways to feed points 50 um apart.
 
 Tiles strap their rows on M5 and M6 and have their supply pins on M6. The top's grid is a mesh of 2 um straps on M8 and
-M9, alternating between the rails at a 3.125 um step, so that each rail has a strap every 6.25 um over the whole outline.
-The kit's rules allow M8 and M9 straps no wider than 2 um, so the mesh takes its metal from the pitch. The pitch is an
-eighth of the bump step, which keeps every bump of the grid on a strap of its own rail. The tiles' M6 supply pins run east-west, as M8 does, so M7 straps of
-0.288 um at a 10.8 um pitch cross them and the top's own M6 straps and carry both up to the mesh. M5 and M6 strap the
-top's own rows and cross the macros. A macro's supply pins are M4 stripes across its full width at a 0.768 um pitch, so
-M5 straps over the macro reach every stripe.
+M9, alternating between the rails at a 3.125 um step, so that each rail has a strap every 6.25 um over the whole outline
+(run 019). The kit's rules allow M8 and M9 straps no wider than 2 um, so the mesh takes its metal from the pitch. The
+pitch is an eighth of the bump step, which keeps every bump of the grid on a strap of its own rail. The tiles' M6 supply
+pins run east-west, as M8 does, so M7 straps of 0.288 um at a 10.8 um pitch cross them and the top's own M6 straps and
+carry both up to the mesh. M5 and M6 strap the top's own rows and cross the macros. A macro's supply pins are M4 stripes
+across its full width at a 0.768 um pitch, so M5 straps over the macro reach every stripe.
 
 The block's supply pins are its M9 straps alone, clipped at the die edge (run 010). The top is fed at points on M9 on a
 50 um bump grid, as the Integration chapter states, and not over the whole length of its straps.
@@ -533,7 +616,8 @@ through the top's mesh. The top's sign-off cannot pass without that run.
 
 Under the sustained workload the block draws 129.7 mW (run 021), of which the eight tiles take 64.3 mW (8.03 mW each,
 run 020) and the memories 45.6 mW. The worst static drop is 0.88% on VDD and 1.80% on VSS, both at ``u_bank1`` next to
-the south edge, half a bump step from the nearest VSS bump row. The tile drops 0.14% on VDD and 0.13% on VSS from its M6 pins (run 020), so the two levels add up to at most 1.94%.
+the south edge, half a bump step from the nearest VSS bump row (run 021). The tile drops 0.14% on VDD and 0.13% on VSS
+from its M6 pins (run 020), so the two levels add up to at most 1.94%, within the 3% limit.
 
 Vt mix
 ------
@@ -575,20 +659,24 @@ corner with LVT, RVT and SLVT cells and with every register kept.
      - 4,286
    * - Top's own logic, L = 3
      - 17,000
-     - 20,160 (run 006)
+     - 20,531 (run 021)
      - 8,737
    * - Eight tiles and the top, L = 3
      - 209,000
-     - 163,952
+     - 164,323
      - 43,025
 
-L may be at most 3, and at L = 3 the block comes nearest the planned size, 22% under it. The tile is small because its
-arithmetic maps onto few cells. Each accumulator bit is one full-adder cell, with the restart select folded into the carry
-chain. The S1 and S2 terms are selects among x, -x, 2x, -2x and 0 rather than multipliers, because a general multiplier in
-their place missed the period by 80 ps in synthesis. Only the lag products are 8x8 multipliers. The flip-flop counts are
-those of the table in section Statistics tile. The top is 19% over its estimate. ASAP7's flops have only an inverted
-output, so most of the top's registers carry an inverter, 6,427 in all. Nothing was added to reach a size and no function
-was cut.
+The top's count is that of the frozen netlist, without the tiles and memories. It was synthesized again in run 019,
+because synthesis reads the constraints and these gained the clock pin skew, and its first count at L = 3 was 20,160
+(run 006).
+
+L may be at most 3, and at L = 3 the block comes nearest the planned size, 21% under it. The tile is small because its
+arithmetic maps onto few cells. Each accumulator bit is one full-adder cell, with the restart select folded into the
+carry chain. The S1 and S2 terms are selects among x, -x, 2x, -2x and 0 rather than multipliers, because a general
+multiplier in their place missed the period by 80 ps in synthesis. Only the lag products are 8x8 multipliers. The
+flip-flop counts are those of the table in section Statistics tile. The top is 21% over its estimate. ASAP7's flops have
+only an inverted output, so most of the top's registers carry an inverter, and 5,968 of the top's 6,529 inverters stand
+at a flop's output (run 019). Nothing was added to reach a size and no function was cut.
 
 Floorplan
 ---------
@@ -636,13 +724,15 @@ of the edge.
 Tile array
 ~~~~~~~~~~
 
-Tiles in a row are separated by plain channels that hold no cells and may be at most 12 um wide. The channels are 6 um,
-and the column pitch is the tile's width plus 6 um, rounded up to whole sites, 78.354 um. The array is then 3 x 78.354 +
-72.306 = 307.37 um wide and 2 x 72.360 = 144.72 um tall. The columns start at x = 20, 98.354, 176.708 and 255.062 um, the
-channels are 6.048 um wide, and the middle channel is centred at x = 173.68 um.
+Tiles in a row are separated by plain channels that hold no cells and may be at most 12 um wide. The router reaches the
+tiles' M5 pins only when they stand on the top's M5 tracks (run 017), so every tile stands on a grid of 0.432 um, the
+common step of the sites (0.054 um) and of the M5 tracks (0.048 um). The channels are planned at 6 um, and the column
+pitch is the tile's width plus 6 um, rounded up to that grid, 78.624 um. The array is then 3 x 78.624 + 72.306 = 308.18
+um wide and 2 x 72.360 = 144.72 um tall. The columns start at x = 20.304, 98.928, 177.552 and 256.176 um, the channels are
+6.318 um wide, and the middle channel runs from x = 171.234 to 177.552 um.
 
-A 6 um channel lies in the middle of the allowed range. The same array width would hold any tile from 67.84 um (channels
-of 12 um) to 75.34 um (channels of 2 um) wide.
+A 6 um channel lies in the middle of the allowed range. The same array width would hold any tile from 68.05 um (channels
+of 12 um) to 75.55 um (channels of 2 um) wide.
 
 Spine
 ~~~~~
@@ -690,63 +780,68 @@ at the west end and 47.1% at the east end.
 
 At a share of one half the spine was 33.48 um, and its global route left seven gcell edges along it one track over the
 router's reserve (run 008). The share of 48% left one (run 009). In the placed top of run 013 five edges in the spine are
-one track over the reserve, on M2 and M4, and none is short of tracks.
+one track over the reserve, on M2 and M4, and none is short of tracks. After hold repair seven edges in the spine are one
+track over the reserve, and detailed routing ends without a violation (run 019).
 
 The outline's height is 144.72 + 35.10 = 179.82 um. The spine runs from y = 72.36 to y = 107.46 um.
 
 West strip
 ~~~~~~~~~~
 
-The west strip is 20 um wide, and every register behind an observation pin must stand within 20 um of the west edge.
-These 640 registers are placed first, each in the row of its pin or the nearest free row, and fixed there, and global
-placement builds the feeder around them. The 641 pins along the 179.82 um edge need about one row each, so the registers
-stand in one or two columns within about 4.2 um of the edge (run 013). Registers that were moved into the strip after
-global placement were carried out again by the legalizer (run 009) or pushed the feeder's other logic into the mouth of
-the spine (run 012).
+The west strip is 20.30 um wide, 20 um rounded up to the tiles' grid, and every register behind an observation pin must
+stand within 20 um of the west edge. These 640 registers are placed first, each in the row of its pin or the nearest
+free row, and fixed there, and global placement builds the feeder around them. The 641 pins along the 179.82 um edge
+need about one row each, so the registers stand in one or two columns within about 4.2 um of the edge (run 013).
+Registers that were moved into the strip after global placement were carried out again by the legalizer (run 009) or
+pushed the feeder's other logic into the mouth of the spine (run 012).
 
 The feeder's pin and hold registers (about 1,300 flip-flops, 470 um\ :sup:`2` as scan flops) use a small part of the
-strip's 3,596 um\ :sup:`2`, so its width is set by the distance and not by area.
+strip's 3,651 um\ :sup:`2`, so its width is set by the distance and not by area.
 
 East region and outline
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The outline is to be about 2.5:1, with the long side east-west. At a height of 179.82 um that is 449.6 um, of which the
-west strip and the array take 327.37 um. The east region is set at 120 um, which holds a 6 um channel beside the array,
-the two capture pairs (89 um) and about 25 um of logic east of them. The outline is then 447.39 by 179.82 um, 80,450
-um\ :sup:`2`, at 2.49:1 (run 009). The east region runs from x = 327.37 um to the east edge.
+west strip and the array take 328.48 um. The east region is set at 120 um, which holds a 6 um channel beside the array,
+the two capture pairs (89 um) and about 25 um of logic east of them. Rounded up to whole sites, the outline is 448.52 by
+179.82 um (80,654 um\ :sup:`2`, 2.49:1), the outline of the routed top (run 017) and of the RTL freeze. The east region
+runs from x = 328.48 um to the east edge, 120.04 um.
 
-The router reaches the tiles' and memories' M4 and M5 pins only when they stand on the top's tracks, so the floorplan puts
-the tiles on a grid of 0.432 um and the memories on one of 2.16 um, the common steps of the sites, rows and pin-layer
-tracks. That widens the tile channels from 6.05 to 6.32 um and the die to 448.52 by 179.82 um (80,654 um\ :sup:`2`,
-2.49:1), the outline of the routed top (run 017) and of the RTL freeze.
+The memories' M4 pins run east-west, and the router reaches them only when they stand on the top's M4 tracks (run 017).
+Each memory is therefore placed at a y coordinate on a grid of 2.16 um, the common step of the rows (0.27 um) and of the
+M4 tracks (0.048 um), and at an x coordinate on the site grid. Before the tiles and memories were put on their grids,
+the channels were 6.05 um and the outline 447.39 um wide (run 009).
 
 A 256x128 macro has all its signal pins on M4 along one long edge (west in R0) at a 0.288 um pitch, and obstructions on M1
 to M4 only. A capture pair is two such macros whose pin edges face a shared channel, the west one MY and the east one R0.
-With 2 um halos a pair is 2 + 16.72 + 2 + 3.06 + 2 + 16.72 + 2 = 44.5 um wide and 84 + 4 = 88 um tall. Two pairs one above
-the other would need at least 172 um, nearly the whole height, and leave no room for the banks, so the pairs stand side by
-side in the north half. The capture band is 89 by 88 um, from x = 333.34 um to x = 422.32 um and from y = 91.69 um to the
-north edge. The 25.07 um of the region east of the band are free for logic and nets.
+With 2 um halos a pair is 2 + 16.72 + 2 + 3.06 + 2 + 16.72 + 2 = 44.5 um wide and 84 + 4 = 88 um tall. Snapping each
+macro to the site grid leaves the shared channels 3.04 um wide. Two pairs one above the other would need at least 172 um,
+nearly the whole height, and leave no room for the banks, so the pairs stand side by side in the north half. The capture
+band is 89 by 88 um with halos, from x = 334.47 um to x = 423.45 um and from y = 90.88 um to y = 178.88 um, 0.94 um
+short of the north edge. The 25.07 um of the region east of the band are free for logic and nets.
 
 The three banks (256x64, 16.72 by 42 um) stand in a row at y = 2.16 um, under the first three capture columns. Bank 0 (MY)
 and bank 1 (R0) share a channel in line with the first capture channel, and bank 2 (MY) turns its pins east to the logic.
 The row is 65.22 um wide and 46.16 um tall with halos. The drain, LMS, capture and AXI logic stands east of the banks
-(48.83 by 91.69 um), above them (65.22 by 45.53 um), in the free part of the capture band (25.07 by 88.13 um) and in the
-channel beside the array (5.97 by 179.82 um), about 10,700 um\ :sup:`2` in all.
+(48.83 by 90.88 um), above them (65.22 by 44.72 um), in the free part of the capture band (25.07 by 88.94 um) and in the
+channel beside the array (5.99 by 179.82 um), about 10,700 um\ :sup:`2` in all.
 
-The spine's east end meets the channel, and the capture band beyond it overlaps the spine's top 15.77 um (y = 91.69 to
-107.46 um). Nets of the spine below y = 91.69 um continue into the logic above the banks. Those above it turn north or
+The spine's east end meets the channel, and the capture band beyond it overlaps the spine's top 16.58 um (y = 90.88 to
+107.46 um). Nets of the spine below y = 90.88 um continue into the logic above the banks. Those above it turn north or
 south in the channel, or run on M5 to M7 over the capture macros, which block only M1 to M4. Without the channel, 19 of
 the 26 gcell edges over the router's reserve lay at the corner where the upper spine meets the first capture macro (run
 007). With it none lies there (run 008).
 
-At placement the top's own cells take 5,313 um\ :sup:`2`, 22.3% of the 23,821 um\ :sup:`2` of its rows (run 013). The
-top's regions are set by distance, wiring and macros, not by cell area.
+At placement the top's own cells take 5,313 um\ :sup:`2`, 22.3% of the 23,821 um\ :sup:`2` of its rows (run 013), and
+6,523 um\ :sup:`2` after routing with the hold and repair buffers (run 021). The top's regions are set by distance, wiring
+and macros, not by cell area.
 
 Macros
 ~~~~~~
 
 Macros are placed R0 or MY only. Both keep every pin at the same height, so the two macros of a pair present their buses
-in the same order across the shared channel. Coordinates are the lower-left corners of the macros in um, as placed.
+in the same order across the shared channel. Coordinates are the lower-left corners of the macros in um, as placed in
+the routed top (run 017). Tile 2j stands R0 at (20.304 + 78.624j, 0) and tile 2j+1 MX at (20.304 + 78.624j, 107.46).
 
 .. list-table::
    :header-rows: 1
@@ -760,50 +855,55 @@ in the same order across the shared channel. Coordinates are the lower-left corn
    * - ``u_capture0``
      - ``fakeram_256x128``
      - MY
-     - 335.340
-     - 93.690
+     - 336.474
+     - 92.880
    * - ``u_capture1``
      - ``fakeram_256x128``
      - R0
-     - 359.100
-     - 93.690
+     - 360.234
+     - 92.880
    * - ``u_capture2``
      - ``fakeram_256x128``
      - MY
-     - 379.836
-     - 93.690
+     - 380.970
+     - 92.880
    * - ``u_capture3``
      - ``fakeram_256x128``
      - R0
-     - 403.596
-     - 93.690
+     - 404.730
+     - 92.880
    * - ``u_bank0``
      - ``fakeram_256x64``
      - MY
-     - 335.340
+     - 336.474
      - 2.160
    * - ``u_bank1``
      - ``fakeram_256x64``
      - R0
-     - 359.100
+     - 360.234
      - 2.160
    * - ``u_bank2``
      - ``fakeram_256x64``
      - MY
-     - 379.836
+     - 380.970
      - 2.160
 
 Hold buffers
 ~~~~~~~~~~~~
 
-The 774 macro inputs (74 on each bank and 138 on each capture macro, clocks aside) each need about 30 ps of hold padding
-at FF, about one buffer. Room for about 800 buffers (0.073 um\ :sup:`2` each, 58 um\ :sup:`2` in all) is kept next to the
-pin edges, 552 in the two capture channels and 222 in the bank channel and east of bank 2. Hold has not been repaired yet,
-so the number of buffers actually needed is not known.
+The 774 macro inputs (74 on each bank and 138 on each capture macro, clocks aside) were planned to need about 30 ps of
+hold padding at FF each, about one buffer. Room for about 800 buffers (0.073 um\ :sup:`2` each, 58 um\ :sup:`2` in all)
+is kept next to the pin edges, 552 in the two capture channels and 222 in the bank channel and east of bank 2.
 
-Each capture channel has 3.06 um between halos over 84 um, 154 um\ :sup:`2` at 60%. Its pair's 256 read registers take 93
+Each capture channel has 3.04 um between halos over 84 um, 153 um\ :sup:`2` at 60%. Its pair's 256 read registers take 93
 um\ :sup:`2` and the hold buffers of its 276 inputs take 20 um\ :sup:`2`, which leaves room for about two more buffers on
 each input. Nets leave the channel on M5 and M7 over the macros.
+
+Hold repair of the routed top inserted 8,598 buffers (run 017). About 3,900 of them pad the observation registers in the
+west strip and 4,200 the pass-through stage and the chain hops in the spine. Those inputs have 0 ps of minimum delay
+outside the block against the mean clock arrival, while the clocks of their registers come up to 57 ps later at SS with
+derates. The east region holds 519, and 103 of these stand right in front of memory and tile inputs. The memories' clock
+pins ride the register tree, so their inputs need far less padding than planned.
 
 Layers
 ~~~~~~
@@ -824,7 +924,7 @@ Layers
      - M2 to M7, clock on M4 to M7. Only M7 crosses a tile.
      - Mesh on M8 and M9, supply pins on M9 only. M7 straps down to the tiles' M6 pins and the top's M6 straps. Straps
        on M5 and M6 over the top's rows and the macros.
-     - M4 and M6 on the west and east edges, M5 and M7 on the north and south edges
+     - M4 and M6 on the west and east edges, M7 on the north edge, M5 and M7 on the south edge
    * - Macros
      - Obstruct M1 to M4
      - Supply stripes on M4
@@ -858,7 +958,7 @@ has ample room:
        ``pass_out`` pins (run 003), and the top's sixteen chain pins are on M5 below the east region.
    * - East
      - 133
-     - On M4 and M6 below the capture band, from y = 0.5 to 91.69 um, beside the AXI and LMS logic, about 1.5 pins
+     - On M4 and M6 below the capture band, from y = 0.5 to 90.88 um, beside the AXI and LMS logic, about 1.5 pins
        per um.
 
 Summary
@@ -873,12 +973,12 @@ Summary
    * - Tile
      - 72.306 by 72.360 um, sized for 60%, starting at 59.9% (run 001)
    * - Tile array
-     - 307.37 by 144.72 um, 6 um channels
+     - 308.18 by 144.72 um, 6.318 um channels (run 017)
    * - Spine
-     - 307.37 by 35.10 um
+     - 308.18 by 35.10 um
    * - West strip
-     - 20 by 179.82 um
+     - 20.30 by 179.82 um
    * - East region
-     - 120 by 179.82 um, a 6 um channel beside the array, capture band 89 by 88 um
+     - 120.04 by 179.82 um, a 5.99 um channel beside the array, capture band 89 by 88 um (run 017)
    * - Outline
      - 448.52 by 179.82 um, 80,654 um\ :sup:`2`, 2.49:1 (run 017)
