@@ -35,9 +35,22 @@ Resets
 ------
 
 ``rst_n`` and ``axi_rst_n`` are active low and may be asserted and released asynchronously to their clocks. Each must be
-held low for at least 16 core cycles, and both must be applied after power-up. Either may be asserted alone, and the
-Interface chapter gives what each does then. The block bounds only the wire from each reset pin to its synchronizer, to
-one core cycle.
+held low for at least 16 core cycles, and both must be applied after power-up, in either order or together. The block
+bounds only the wire from each reset pin to its synchronizer, to one core cycle.
+
+Either reset may be asserted alone while the other domain runs:
+
+- A core reset alone drops every beat on ``obs_*``, abandons any window, drain, walk, capture or refresh, sets the trim
+  codes and the configuration to their reset values and keeps ``trim_strobe`` low. The AXI slave holds its ready outputs
+  low from two core cycles before the core logic enters reset until after it has left it, and a transaction accepted
+  before the reset completes with SLVERR. After the core reset, a refresh writes every trim code (0) on the trim port.
+- An AXI reset alone clears the slave, the requests in flight between the AXI and core domains and the interrupt output.
+  A transaction in progress is dropped without a response, and a bank or capture read that waits behind the drain or the
+  walk is cancelled. Calibration, the registers and the trim port go on undisturbed.
+
+The Interface chapter (Clocks and resets) lists every output under each reset alone. The testbench applies each reset
+alone in mid-traffic with an access in the first cycle after it ends, and both together from power-up. Overlapping
+resets released in either order are not simulated.
 
 Power
 -----
@@ -51,8 +64,36 @@ VDD bumps at x = 31.2 + 50i um and y = 25 + 50j um, and VSS bumps at x = 53 + 50
 static drop under the sustained workload is 0.88% on VDD and 1.80% on VSS (run 021).
 
 The specification's limit on static drop is 3% of the supply on each rail, counted from the block's feed points to any
-cell inside it, because the rail is shared with the ADC's digital logic. Drop ahead of the bumps is the chip's. The macro
-powers assumed for the analysis are given in the Specification chapter (Power and IR drop).
+cell inside it, because the rail is shared with the ADC's digital logic. Drop ahead of the bumps is the chip's. Inside the
+block the limit is shared out between the levels, because their drops add: 2% from the bumps to the pins of the tiles and
+macros, and 1% inside a tile from its M6 pins. The sign-off runs give the following, under the activity of the
+sustained workload:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Part
+     - VDD
+     - VSS
+     - Limit
+   * - Top, bumps to tile and macro pins (run 021)
+     - 0.88%
+     - 1.80%
+     - 2%
+   * - Tile, M6 pins to its cells (run 020)
+     - 0.14%
+     - 0.13%
+     - 1%
+   * - Sum, worst case
+     - 1.02%
+     - 1.93%
+     - 3%
+
+The sum adds the worst points of the two levels, which need not lie above each other, so it is an upper bound. The block
+draws 129.7 mW in the sustained workload (run 021), of which the eight tiles take 8.03 mW each and the seven memories the
+assumed macro powers given in the Specification chapter (Power and IR drop). Figures that rest on the memories' assumed
+powers are estimates.
 
 Pins
 ----
@@ -85,7 +126,7 @@ Pins
      - ``clk``, ``rst_n``, ``scan_en``
      - 3
      - M5
-     - Middle channel of the tile array, x = 173.7 um
+     - Middle channel of the tile array, x = 173.2 to 175.3 um
    * - South
      - ``scan_in`` and ``scan_out``, bits 8 to 55
      - 96
@@ -100,12 +141,12 @@ Pins
      - ``trim_strobe``, ``trim_slice``, ``trim_kind``, ``trim_code``
      - 16
      - M4 and M6
-     - Below the capture band, y = 0.5 to 91.7 um
+     - Below the capture band, y = 0.5 to 90.9 um
    * - East
      - ``s_axi_*``, ``irq``, ``axi_clk``, ``axi_rst_n``
      - 117
      - M4 and M6
-     - Below the capture band, y = 0.5 to 91.7 um
+     - Below the capture band, y = 0.5 to 90.9 um
 
 The budgets of the functional ports are in the Specification chapter (Timing budgets), and those of the scan ports are
 given under Scan below. They give the delay allowed outside the block, against the mean clock arrival at the port
@@ -162,33 +203,137 @@ The chains are numbered as the Interface chapter gives, which places them on the
    * - 50 to 55
      - Chains 0 to 5 of ``u_tile7``
 
-The chain definitions delivered with the netlist give every chain's flops in shift order.
+Chain definitions
+~~~~~~~~~~~~~~~~~
+
+Each level is delivered with a text file of chain definitions (``adccal.scandef``, ``adccal_tile.scandef``), traced from
+the routed netlist that is delivered with it. The scan shift simulation reads the same file and checks every listed flop
+and lockup latch in its listed place, with its listed polarity (``make scan-shift``). Each line holds one record, a keyword
+followed by fields separated by white space, and lines that begin with ``#`` are comments. Header records come first,
+followed by one block per chain from ``chain`` to ``end``, in the order of the scan pins. Flops are listed in shift order,
+starting at ``scan_in``. Instance names are those of the routed netlists without the escape character, and a ``/``
+separates a tile instance from the name inside the tile (``u_tile3/pin_sample[2]$_DFF_P_``). Every flop is an SDFH cell,
+which takes the chain at ``SI`` and passes it on only at ``QN``. The chains therefore invert at every flop, and a flop's
+polarity says whether it holds the bit shifted in at ``scan_in`` or its complement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Record
+     - Meaning
+   * - ``scandef 1``
+     - Format version, always the first record
+   * - ``design NAME``, ``divider /``
+     - Module and hierarchy separator
+   * - ``netlist FILE SHA256``
+     - A netlist the chains were traced from, with its digest
+   * - ``chains N``
+     - Number of chains
+   * - ``chain I`` ... ``end``
+     - Chain I, numbered from 0 as its scan pins
+   * - ``scan_in PORT``, ``scan_out PORT``
+     - The chain's ports
+   * - ``length N``
+     - Number of flops
+   * - ``polarity inverting|noninverting``
+     - Whether ``scan_out`` gives back ``scan_in`` inverted
+   * - ``segment FIRST LAST CLOCK rise|fall``
+     - Flops FIRST to LAST shift on this edge of clock port CLOCK
+   * - ``lockup AFTER NAME CLOCK low|high POLARITY``
+     - Lockup latch NAME after flop AFTER, clocked by CLOCK and open while CLOCK is at the given level
+   * - ``flop POSITION NAME POLARITY``
+     - Flop at POSITION, counted from 0 at ``scan_in``; POLARITY 1 where it holds the complement of the bit shifted in
+
+Every flop shifts on the rising edge of its clock pin. The tile's six chains hold 714 or 715 flops on ``clk``. The top's
+chains 0 to 6 hold 1,092 flops and chain 7 holds 1,093, all on ``clk`` but the first 78 flops of chain 7, which are on
+``axi_clk`` and are followed by the block's one lockup latch (``scan_lockup_7``, open while ``axi_clk`` is low). The
+figures are those of the final netlists of run 021.
 
 Hand-off views
 --------------
 
+``make handoff`` writes the views into ``build/handoff`` from the routed databases of both levels, after ``make signoff``
+has passed on the same layouts. It fails when a view is missing or one of its checks fails, and when no passing sign-off
+run of the present layout of each level is found. ``MANIFEST`` gives each file's sha256 and size, the commit and whether
+the tree was clean, and the sign-off run of each level that the views come from. ``make handoff-faults`` shows each of
+the target's checks failing on a bad input.
+
 .. list-table::
    :header-rows: 1
-   :widths: 28 72
+   :widths: 22 44 34
 
-   * - View
+   * - File
      - Content
-   * - GDS
-     - The top's layout with the eight tiles merged in.
-   * - LEF abstract
-     - Outline, signal and supply pins, and routing obstructions.
-   * - Liberty, SS and FF
-     - Timing of the pins in functional mode at SS (0.63 V, 100 C) and at FF.
-   * - Netlist
-     - The scan-inserted netlist of the top and the tile, with the chain definitions.
-   * - SPEF
-     - Extracted parasitics of the top and of each tile.
-   * - SDC
-     - Constraints for the modes ``func`` and ``shift``.
-   * - Loop report
-     - The worst feedback path of every accumulator, with its slack at SS and its Vt mix.
+     - Leaves out
+   * - ``adccal.gds``
+     - The top's layout with the eight tiles and the cells merged in, checked to hold every tile copy equal to the tile's
+       own GDS.
+     - The seven memories, which have no layout in the kit, are empty cells to be replaced by the memory views.
+   * - ``adccal.lef``
+     - Outline of 448.524 x 179.820 um, the 1,403 signal pins on their layers and edges, ``VDD`` and ``VSS`` as the M9
+       straps (``USE POWER`` and ``USE GROUND``), and a blockage of every used layer from M1 to M9 over the block, with a
+       notch from the edge to each signal pin.
+     - Antenna data and blockages of the via layers.
+   * - ``adccal_ss.lib``, ``adccal_ff.lib``
+     - Timing of the pins in mode ``func`` at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), each corner written in a session
+       of its own from the routed top with the parasitics of its sign-off run, and with no driving cell on the clock
+       ports. Every input read by a register has setup and hold arcs against ``clk`` or ``axi_clk``, and every output
+       driven by a register has a clock-to-output arc. The arcs count from the clock pins and include the block's clock
+       insertion.
+     - The mode ``shift``; the paths between ``clk`` and ``axi_clk`` inside the block; hold checks of ``rst_n`` and
+       ``axi_rst_n``, which are bounded by a maximum delay; ``scan_en``, the 21 AXI inputs that no register reads and
+       the two response bits tied low, which have no arcs.
+   * - ``adccal.v``, ``adccal_tile.v``
+     - The routed, scan-inserted netlists of both levels.
+     - 
+   * - ``adccal.scandef``, ``adccal_tile.scandef``
+     - The chain definitions (Scan), traced from the delivered netlists, whose digests they record.
+     - 
+   * - ``adccal.spef``, ``adccal_tile.spef``
+     - Extracted parasitics of each level from its sign-off run, one file for all corners because ASAP7 has one set of
+       extraction rules. One tile file serves all eight tile copies.
+     - 
+   * - ``adccal.func.sdc``, ``adccal.shift.sdc``, ``adccal_tile.func.sdc``, ``adccal_tile.shift.sdc``
+     - The constraints of both modes as the timer applied them to the routed level, with clocks propagated and each port
+       budget fixed to its reference register at SS. They need no other file, and reading them back gives the same slack
+       at every port and in every clock group at SS as the committed source.
+     - They were compared with the source at SS only.
+   * - ``loop_report.txt``
+     - The worst feedback path of every accumulator at SS, made on the same layout.
+     - 
 
-The Makefile builds these views from the signed-off databases. None has been built yet.
+Each view is rebuilt from committed files: ``make signoff`` builds and signs off both levels, and ``make handoff`` then
+writes the views. With ``HANDOFF_SCAN_SHIFT=1`` the target also shifts the chains again in the same run before it copies
+their definitions.
+
+Checks of the views
+~~~~~~~~~~~~~~~~~~~
+
+``make view-check`` holds the views of both levels to their routed layouts, and ``make view-check-faults`` shows each
+check failing on a view with one arc scaled, one setup constraint shifted by 100 ps or one pin moved by 2 um.
+
+- The LEF's pins are compared with the routed DEF by name, layer, edge and position, and its size with the die.
+- Each level's ports are timed through its Liberty view with the same port budgets, one corner per session, and each
+  port group's worst setup and hold slack at SS and FF is compared with the routed level's. The tolerance is 17.8 ps (2%
+  of the period), which covers the interpolation of the view's tables on slew and load and the ports' own wire.
+
+The routed timing credits the clock path that an output's launching register shares with the register that its budget
+counts from. A Liberty view cannot carry that credit, so the view reads up to 48.6 ps less output slack at SS and up to
+27.4 ps less at FF than the block has, on the AXI outputs, whose clock passes the AXI tree's delay buffers. The
+comparison takes that credit off the routed side, and the view then agrees with it within 2.9 ps in every group of the
+top (SS and FF, views of the sign-off parasitics). The view is pessimistic by the credit. The reset ports are compared
+for presence only, because their maximum delay ignores the clock latency that the view's arcs include.
+
+Not checked against the routed levels: the mode ``shift``, the TT corner, slew and capacitance limits and pin
+capacitances of the views, their clock pulse-width arcs, and the LEF's blockages and notches.
+
+Outline
+~~~~~~~
+
+Cells in the rows along the north and south edges reach up to 0.023 um past the die on the M1 rails, the wells and some
+upper layers, and the LEF's blockages follow them. The chip must keep the block's neighbours at least 0.1 um from its
+north and south edges.
 
 Typical-only SRAM views
 -----------------------
