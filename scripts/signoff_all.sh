@@ -53,7 +53,7 @@ verdict_top() { built adccal; }
 
 signed_off() {
     local line
-    line=$(tail -n 1 "$1")
+    line=$(grep -a '^SIGNOFF ' "$1" | tail -n 1)
     case $line in
         "SIGNOFF PASS"*) echo "PASS: $line" ;;
         SIGNOFF*) echo "FAIL: $line" ;;
