@@ -6,8 +6,8 @@ step by step, and the area, pin, timing, clock and power budgets were recomputed
 failing case showed, with its fix and the test or run that covers it. The fixes are part of the Specification and
 Interface chapters. A later change to the architecture is checked the same way and added here.
 
-Bench runs are plusargs of the top-level testbench. All eleven of them pass in the sign-off's bench check. Runs numbered
-001 to 013 are the run records of the layout flow. The last column records the outcome of each covering test or run.
+Bench runs are plusargs of the top-level testbench. All twelve of them pass in the sign-off's bench check (run 024).
+Runs numbered 001 to 013 are the run records of the layout flow. The last column records the outcome of each covering test or run.
 
 .. list-table::
    :header-rows: 1

@@ -21,3 +21,7 @@ run,date,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2,n
 020,2026-12-20,adccal_tile,sign-off,28.3,0,8.1,0,0,3304,"whole sign-off with --record and the close run: SIGNOFF PASS"
 021,2026-12-20,adccal,sign-off,68.9,0,2.9,-,0,-,"whole sign-off with --record: SIGNOFF PASS; drop VDD 0.88%, VSS 1.80%"
 022,2026-12-20,adccal,function,-,-,-,-,-,-,"mutants with the new meet run: top 29 of 30 and 19 of 20, the same 2 survivors; tile 30 of 30 and 20 of 20"
+023,2026-12-20,adccal_tile,release,28.3,0,8.1,0,0,3281,"signoff run --release: SIGNOFF PASS; DRC on 36 of 64 windows, 60 of 64 with two more draws"
+023,2026-12-20,adccal,release,68.9,0,2.9,-,0,6523,"signoff run --release: SIGNOFF PASS; DRC on 162 of 810 windows, 268 of 810 with two more draws"
+024,2026-12-20,adccal_tile,sign-off,28.3,0,8.1,0,0,3281,"make signoff from a fresh clone of 5c7f542: SIGNOFF PASS"
+024,2026-12-20,adccal,sign-off,68.9,0,2.9,-,0,6523,"make signoff from a fresh clone of 5c7f542: SIGNOFF PASS, every script passes, 48 min 57 s in all"
