@@ -13,7 +13,7 @@ and equal byte for byte to the one drawn in run 019; the routed tile is in `doc/
 
 ## Release 1.0
 
-Release 1.0 is the tag `v1.0`. Its figures come from one `make signoff` from a fresh clone of commit `5c7f542`
+Release 1.0 is the tag `v1.0`, on commit `b296521`. Its figures come from one `make signoff` from a fresh clone of commit `5c7f542`
 (run 024). The commits after it up to the tag change only run records, documents and a script that maps the sampled
 DRC windows, none of which `make signoff` reads.
 
