@@ -88,7 +88,7 @@ build/$(1)/layout.png: build/$(1)/picture.stamp
 
 # hold repair, with the slow and fast corners loaded
 build/$(1)/5_hold.stamp: build/$(1)/5_grt.odb FORCE
-	$$(call stamp,$$< $$($(1)_setup) flow/lib/hold.tcl,$$(LAYOUT) $$(TOOL_VERSIONS) $$(REPAIR_CORNERS))
+	$$(call stamp,$$< $$($(1)_setup) flow/lib/hold.tcl $$(LAYOUT_HOOKS)/hold_repair.tcl,$$(LAYOUT) $$(TOOL_VERSIONS) $$(REPAIR_CORNERS))
 build/$(1)/5_hold.odb: build/$(1)/5_hold.stamp
 	CORNERS="$$(REPAIR_CORNERS)" LEVEL=$(1) BUILD=build/$(1) $$(LAYOUT) build/$(1)/5_hold.log flow/lib/hold.tcl > /dev/null
 

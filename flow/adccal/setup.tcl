@@ -82,3 +82,4 @@ set axi_delay_step 20
 
 # hold repair, in ps beyond the constraints' own uncertainty
 set hold_margin 10
+set scan_hold_margin 10

@@ -13,9 +13,9 @@ set_global_routing_layer_adjustment $signal_layers 0.25
 unset_case_analysis [get_ports $scan_enable_port]
 
 # port buffers
-# An input that meets logic other than a register, an output whose net has other loads, and
-# every pin wired to a block get a buffer of their own. An output's buffer drives the pin
-# alone, so that the other loads keep their driver. A net kept free of buffers over the
+# Every input, an output whose net has other loads, and every pin wired to a block get a
+# buffer of their own. Inputs get theirs ahead of hold repair, which then counts its delay.
+# An output's buffer drives the pin alone, so that the other loads keep their driver. A net kept free of buffers over the
 # tiles gets its buffer in the spine, beside the tile's pin, and stays free of others.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -31,7 +31,6 @@ foreach bterm [$block getBTerms] {
     if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND} || $name in [concat $clock_pins $scan_enable_port]} continue
     set driver ""
     set loads 0
-    set logic 0
     set block_pin ""
     foreach iterm [$net getITerms] {
         set master [[$iterm getInst] getMaster]
@@ -40,11 +39,10 @@ foreach bterm [$block getBTerms] {
             set driver $iterm
         } else {
             incr loads
-            if {![string match BUF* [$master getName]] && ![$master isSequential]} { set logic 1 }
         }
     }
     set output [expr {[$bterm getIoType] eq "OUTPUT"}]
-    if {$output ? ($driver eq "" || (!$loads && $block_pin eq "")) : (!$logic && $block_pin eq "")} continue
+    if {$output ? ($driver eq "" || (!$loads && $block_pin eq "")) : (!$loads && $block_pin eq "")} continue
     set options {}
     set held [$net isDoNotTouch]
     if {$held} {
@@ -131,9 +129,23 @@ foreach bterm [$block getBTerms] {
 }
 
 # hold at the slow and fast corners
+# Repair pads with the kit's hold buffer alone, which gives twice a BUFx2's delay at FF for
+# a third of its leakage. The functional endpoints get the flow's margin first, with the
+# chain hops set aside, and the hops then get their own. The hook keeps the router from
+# padding ends that already meet the margin, so the margins stated here are all there is.
+set hold_repair_options {}
+if {[info exists env(LAYOUT_HOOKS)]} { source $env(LAYOUT_HOOKS)/hold_repair.tcl }
 set before {}
 foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
-repair_timing -hold -hold_margin $hold_margin
+set_dont_use [get_lib_cells */BUF*]
+unset_dont_use [get_lib_cells */$kit_hold_cell]
+set scan_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "name == SI"]
+set_false_path -hold -to $scan_inputs
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
+unset_path_exceptions -hold -to $scan_inputs
+repair_timing -hold -hold_margin $scan_hold_margin {*}$hold_repair_options
+unset_dont_use [get_lib_cells */BUF*]
+set_dont_use $kit_dont_use
 foreach net $held_inputs { $net setDoNotTouch 1 }
 
 # Hold repair can give up on an endpoint whose other paths leave no setup slack for a delay
@@ -163,7 +175,7 @@ foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND} || $name in [concat $clock_pins $scan_enable_port]} continue
     set bare 0
     foreach iterm [$net getITerms] {
-        if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} { set bare 1 }
+        if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} { set bare 1 }
     }
     if {!$bare} continue
     insert_buffer -buffer_cell $kit_port_buffer -net [$net getName] -buffer_name port_buffer -net_name port_net

@@ -47,6 +47,9 @@ proc kit_fill_cells {vts} {
 # x1p and xp sizes crowd M1 pins
 set kit_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHLx* DLLx*}
 
+# The hold buffers fall under the xp pattern above, and hold repair frees this one alone.
+set kit_hold_cell HB4xp67_ASAP7_75t_R
+
 # scan flops come in by swap after the floorplan, never from synthesis
 set kit_synthesis_dont_use [concat $kit_dont_use SDF*]
 
