@@ -101,3 +101,62 @@ clock-report-faults:
 	@$(call clock_fault,$(call clock_session,adccal_tile,SS,$(timing_dir)/faults/clock_tight_skew.txt,$(timing_dir)/faults/clock_tight_skew.log,SKEW_LIMIT=5),clock report with a 5 ps skew limit,$(timing_dir)/faults/clock_tight_skew.txt)
 	@rm -f $(timing_dir)/faults/tile_missing.spef
 	@$(call clock_fault,$(call clock_session,adccal_tile,SS,$(timing_dir)/faults/clock_no_parasitics.txt,$(timing_dir)/faults/clock_no_parasitics.log,SPEF=$(timing_dir)/faults/tile_missing.spef),clock report without the tile's parasitics,$(timing_dir)/faults/clock_no_parasitics.txt)
+
+# minimum port budgets of the tile from the routed levels, each mode and corner in a session
+# of its own
+# The session's own inputs come after those of timing_inputs, so they win over them.
+budget_build ?= build
+budget_margin ?= 10
+budget_report ?= runs/tile_budgets.txt
+budget_modes := func shift
+budget_corners := FF SS
+budget_inputs = TOP_STAGE=6_final TILE_STAGE=6_final MARGIN=$(budget_margin) \
+	TOP_NETLIST=$(budget_build)/adccal/6_final.v TILE_NETLIST=$(budget_build)/adccal_tile/6_final.v \
+	TOP_SPEF=$(budget_build)/adccal/6_final.spef TILE_SPEF=$(budget_build)/adccal_tile/6_final.spef
+budget_part = $(timing_dir)/tile_budgets_$(1)_$(2).txt
+
+.PHONY: tile-budgets
+tile-budgets:
+	@mkdir -p $(timing_dir) $(dir $(budget_report))
+	@status=0; \
+	$(foreach mode,$(budget_modes),$(foreach corner,$(budget_corners), \
+		( $(call timing_session,scripts/tile_budgets.tcl,$(corner),$(call budget_part,$(mode),$(corner)),$(timing_dir)/tile_budgets_$(mode)_$(corner).log, \
+			$(budget_inputs) MODE=$(mode) SDC=constraints/adccal.$(mode).sdc) ) || status=1;)) \
+	{ $(foreach mode,$(budget_modes),$(foreach corner,$(budget_corners), \
+		cat $(call budget_part,$(mode),$(corner)) 2>/dev/null || echo "No report of mode $(mode) at $(corner)."; echo;)) \
+	} > $(budget_report); \
+	awk '/^Tile port budgets/ { sub(/, written.*/, ""); print; table = 0; next } /^Proposed/ { table = 1 } table && NF' $(budget_report); \
+	exit $$status
+
+# hold slack of the hold stage against sign-off timing of release 1.0
+# hold_release is a build folder of release 1.0 with its sign-off runs under signoff/, made
+# from commit b296521 by make signoff.
+# Each side reads its own database, so every level and corner takes two sessions, one after
+# the other. The hold stage's session writes its slacks beside the report, and sign-off's
+# reads them. The constraints and settings come out of git at the commit that the release was
+# built from, because the working tree may have moved on since.
+hold_release ?= build/release_1.0
+hold_commit ?= 5c7f542
+hold_levels ?= adccal_tile adccal
+hold_corners ?= FF SS
+hold_dir ?= build/hold_correlation
+hold_spef = $(hold_release)/signoff/$(1)/parasitics/$(2).spef
+
+# one side of a level at a corner: $(call hold_session,LEVEL,CORNER,STEP)
+hold_session = LEVEL=$(1) CORNER=$(2) STEP=$(3) RELEASE=$(hold_release) SOURCE=$(hold_dir)/source \
+	SPEF=$(call hold_spef,$(1),$(2)) REPORT=$(hold_dir)/$(1)_$(2).txt \
+	$(TIMING) $(hold_dir)/$(1)_$(2)_$(3).log scripts/hold_correlation.tcl > /dev/null
+
+.PHONY: hold-correlation
+hold-correlation:
+	@rm -rf $(hold_dir)/source && mkdir -p $(hold_dir)/source
+	@git archive $(hold_commit) constraints flow | tar -x -C $(hold_dir)/source
+	@status=0; \
+	$(foreach level,$(hold_levels),$(foreach corner,$(hold_corners), \
+		start=$$(date +%s); rm -f $(hold_dir)/$(level)_$(corner).txt; \
+		$(call hold_session,$(level),$(corner),flow); flow=$$?; \
+		$(call hold_session,$(level),$(corner),signoff); signoff=$$?; \
+		echo "hold correlation of $(level) at $(corner): flow exit $$flow, sign-off exit $$signoff, $$(( $$(date +%s) - start )) s, $(hold_dir)/$(level)_$(corner).txt"; \
+		sed -n '/^Group  .*Matched/,/^$$/p; /^Faults/,$$p' $(hold_dir)/$(level)_$(corner).txt 2>/dev/null; \
+		test $$flow -eq 0 -a $$signoff -eq 0 || status=1;)) \
+	exit $$status

@@ -21,18 +21,49 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched into chains after placement"
 
 # The tile's port budgets are its own: the top keeps 620 ps of each core cycle and 7 ns of
-# each shift cycle outside every pin register.
+# each shift cycle outside every pin register. The least delays are what the routed top
+# delivers at FF, less 10 ps, as the tile's constraints give them.
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.62]
-output_ns = [0.0, 0.62]
+input_ns = [0.025, 0.62]
+output_ns = [0.016, 0.62]
 
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 7.0]
-output_ns = [0.0, 7.0]
+input_ns = [0.025, 7.0]
+output_ns = [0.016, 7.0]
+
+# tighter groups of the func mode
+[[timing.port]]
+name = "beat_valid"
+modes = ["func"]
+input_ns = [0.023, 0.62]
+[[timing.port]]
+name = "beat_restart"
+modes = ["func"]
+input_ns = [0.023, 0.62]
+[[timing.port]]
+name = "beat_close"
+modes = ["func"]
+input_ns = [0.023, 0.62]
+
+[[timing.port]]
+name = "beat_sample*"
+modes = ["func"]
+input_ns = [0.020, 0.62]
+
+[[timing.port]]
+name = "drain_*"
+modes = ["func"]
+input_ns = [0.021, 0.62]
+output_ns = [-0.009, 0.62]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.016, 0.62]
 
 [[timing.port]]
 name = "*"
