@@ -130,3 +130,45 @@ close-fault: $(cell_models)
 		then echo "close fault: not found"; exit 1; \
 	elif grep -q '^BENCH FAIL' $(bench_dir)/fault/close.log; then echo "close fault: found"; \
 	else echo "close fault: not found, the run gave no verdict"; exit 1; fi
+
+# hold-repair cells of the routed levels, grouped by the paths that they pad
+census_dir ?= build/hold_census
+census_build ?= build
+census_signoff ?=
+census_pattern ?= hold*
+census_levels := adccal_tile adccal
+
+# The sign-off run's parasitics are read when its folder is given, else the level's own.
+census_spef = $(if $(census_signoff),$(census_signoff)/$(1)/parasitics/$(2).spef,$(census_build)/$(1)/6_final.spef)
+
+# one session: $(call census_session,LEVEL,CORNER,MODE,DIR,MORE_VARIABLES)
+census_session = start=$$(date +%s); \
+	LEVEL=$(1) BUILD=$(census_build)/$(1) CORNER=$(2) MODE=$(3) SPEF=$(call census_spef,$(1),$(2)) CENSUS_DIR=$(4) \
+	HOLD_PATTERN='$(census_pattern)' $(5) $(TIMING) $(4)/$(1).$(2).$(3).log scripts/hold_census.tcl > /dev/null; status=$$?; \
+	echo "hold census of $(1) at $(2) in $(3): exit $$status, $$(( $$(date +%s) - start )) s"; \
+	test $$status -eq 0
+
+# The fast functional session merges the other two into the report, so it runs last.
+census_level = ( $(call census_session,$(1),SS,func,$(census_dir)) ) && ( $(call census_session,$(1),FF,shift,$(census_dir)) ) && \
+	( $(call census_session,$(1),FF,func,$(census_dir)) )
+
+.PHONY: hold-census hold-census-fault
+hold-census:
+	@mkdir -p $(census_dir) $(if $(filter 1,$(CENSUS_RECORD)),runs)
+	@status=0; $(foreach level,$(census_levels), \
+		( $(call census_level,$(level)) ) || status=1; \
+		sed -n '/^Group .*Chains .*Cells/,/^Total/p' $(census_dir)/$(level).txt 2>/dev/null; \
+		$(if $(filter 1,$(CENSUS_RECORD)),test $$status -ne 0 || cp $(census_dir)/$(level).txt runs/hold_census_$(level).txt;)) \
+	exit $$status
+
+# A copy of the routed tile whose first hold cell drives nothing must fail.
+census_fault_dir := $(census_dir)/faults
+hold-census-fault:
+	@mkdir -p $(census_fault_dir)
+	@DATABASE=$(census_build)/adccal_tile/6_final.odb OUT=$(census_fault_dir)/cut_hold.odb HOLD_PATTERN='$(census_pattern)' \
+		$(TIMING) $(census_fault_dir)/cut_hold.log tests/cases/cut_hold_output.tcl | grep '^cut hold output'
+	@if ( $(call census_session,adccal_tile,FF,func,$(census_fault_dir),DATABASE=$(census_fault_dir)/cut_hold.odb) ); \
+		then echo "hold census with a hold cell cut: not found"; exit 1; \
+	elif grep -q 'is not connected' $(census_fault_dir)/adccal_tile.txt; \
+		then sed -n '/^Faults/,$$p' $(census_fault_dir)/adccal_tile.txt | sed -n '3,4p'; echo "hold census with a hold cell cut: found"; \
+	else echo "hold census with a hold cell cut: not found, the report names no cut"; exit 1; fi
