@@ -172,3 +172,23 @@ hold-census-fault:
 	elif grep -q 'is not connected' $(census_fault_dir)/adccal_tile.txt; \
 		then sed -n '/^Faults/,$$p' $(census_fault_dir)/adccal_tile.txt | sed -n '3,4p'; echo "hold census with a hold cell cut: found"; \
 	else echo "hold census with a hold cell cut: not found, the report names no cut"; exit 1; fi
+
+# power of the hold-repair cells and port buffers against the rest, from each level's
+# sign-off power table
+power_signoff ?= build/signoff
+power_dir := build/power_split
+
+.PHONY: power-split power-split-fault
+power-split:
+	@mkdir -p $(power_dir)
+	@status=0; for level in adccal_tile adccal; do \
+		python3 scripts/power_split.py $(power_signoff)/$$level/power/instances.tsv --title "$$level ($(power_signoff))" \
+			| tee $(power_dir)/$$level.txt; test $${PIPESTATUS[0]} -eq 0 || status=1; echo; done; exit $$status
+
+# A table cut off in the middle of a line must fail.
+power-split-fault:
+	@mkdir -p $(power_dir)/faults
+	@head -c 100000 $(power_signoff)/adccal_tile/power/instances.tsv > $(power_dir)/faults/cut.tsv
+	@if python3 scripts/power_split.py $(power_dir)/faults/cut.tsv > $(power_dir)/faults/cut.txt; \
+		then echo "power split of a cut table: not found"; exit 1; \
+		else cat $(power_dir)/faults/cut.txt; echo "power split of a cut table: found"; fi
