@@ -69,7 +69,7 @@ build/$(1)/3_place.odb: build/$(1)/3_place.stamp
 
 # clock tree
 build/$(1)/4_cts.stamp: build/$(1)/3_place.odb FORCE
-	$$(call stamp,$$< $$($(1)_setup) flow/lib/cts.tcl flow/$(1)/clock.tcl $$(LAYOUT_HOOKS)/clock_tree.tcl,$$(LAYOUT) $$(TOOL_VERSIONS))
+	$$(call stamp,$$< $$($(1)_setup) flow/lib/cts.tcl flow/lib/scan_restitch.tcl flow/$(1)/clock.tcl $$(LAYOUT_HOOKS)/clock_tree.tcl,$$(LAYOUT) $$(TOOL_VERSIONS))
 build/$(1)/4_cts.odb: build/$(1)/4_cts.stamp
 	LEVEL=$(1) BUILD=build/$(1) $$(LAYOUT) build/$(1)/4_cts.log flow/lib/cts.tcl > /dev/null
 

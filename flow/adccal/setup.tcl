@@ -69,6 +69,11 @@ set scan_enable_port scan_en
 set scan_chain_home east
 set scan_last_excluded {_sync\.stage\\?\[0}
 
+# Once the tree is built, each chain is regrouped by clock leaf. A hop between leaves is
+# priced as this much more wire for each leaf stage up to where their clock paths meet.
+set scan_restitch 1
+set leaf_stage_cost 5.0
+
 # placement
 set place_density 0.5
 set slvt_share_max 0.35
@@ -82,4 +87,4 @@ set axi_delay_step 20
 
 # hold repair, in ps beyond the constraints' own uncertainty
 set hold_margin 10
-set scan_hold_margin 10
+set scan_hold_margin 15

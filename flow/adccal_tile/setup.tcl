@@ -36,6 +36,10 @@ set scan_enable_port scan_en
 set scan_chain_home north
 set scan_last_excluded {_sync\.stage\\?\[0}
 
+# The tile's chains are left as placed: regrouping them by leaf saved one hold cell for 4%
+# more wire.
+set scan_restitch 0
+
 # placement
 set place_density 0.68
 set slvt_share_max 0.35

@@ -7,6 +7,7 @@ set_dont_use $kit_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 source flow/$level/clock.tcl
+if {$scan_restitch} { source flow/lib/scan_restitch.tcl }
 
 # port delays now count from the built tree
 set ::clock_tree_built 1
