@@ -192,3 +192,13 @@ power-split-fault:
 	@if python3 scripts/power_split.py $(power_dir)/faults/cut.tsv > $(power_dir)/faults/cut.txt; \
 		then echo "power split of a cut table: not found"; exit 1; \
 		else cat $(power_dir)/faults/cut.txt; echo "power split of a cut table: found"; fi
+
+# delay, area and leakage of the kit's buffers and hold buffers
+.PHONY: hold-cells hold-cells-fault
+hold-cells:
+	@python3 scripts/hold_cells.py | tee runs/hold_cells.txt; test $${PIPESTATUS[0]} -eq 0
+
+# A kit folder without its Liberty must fail.
+hold-cells-fault:
+	@if FLOW_HOME=build/no_kit python3 scripts/hold_cells.py; then echo "hold cells without a kit: not found"; exit 1; \
+		else echo "hold cells without a kit: found"; fi
