@@ -9,12 +9,8 @@ set out [open $env(REPORT) w]
 set faults {}
 set inputs {}
 foreach label {Database Parasitics Constraints} file [list $database $spef $sdc] {
-    if {[file exists $file]} {
-        lappend inputs "$label: $file (dated [clock format [file mtime $file] -format {%Y-%m-%d %H:%M}])"
-    } else {
-        lappend inputs "$label: $file"
-        lappend faults "$file not found"
-    }
+    lappend inputs "$label: $file"
+    if {![file exists $file]} { lappend faults "$file not found" }
 }
 puts $out "Clock tree of $level at $corner. [join $inputs {. }]. Clocks are propagated."
 if {![string is double -strict $skew_limit] || $skew_limit <= 0} { lappend faults "skew limit '$skew_limit' is no positive number" }

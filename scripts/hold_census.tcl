@@ -493,7 +493,7 @@ foreach {other_corner other_mode} {SS func FF shift} {
 proc value {text} { expr {$text eq "" ? "-" : [format %.1f $text]} }
 set out [open $report w]
 puts $out "Hold-repair cells of $level, written by scripts/hold_census.tcl (make hold-census), each corner and mode in a session of its own."
-puts $out "Database: $database (dated [clock format [file mtime $database] -format {%Y-%m-%d %H:%M}])."
+puts $out "Database: $database."
 foreach key {SS,func FF,func FF,shift} {
     if {[dict exists $parts $key]} { puts $out "[string map {, { }} $key]: parasitics [dict get $parts $key spef], constraints [dict get $parts $key sdc]." }
 }
