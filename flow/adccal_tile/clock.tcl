@@ -3,10 +3,6 @@
 set clock_tree_options {}
 if {[info exists env(LAYOUT_HOOKS)]} { source $env(LAYOUT_HOOKS)/clock_tree.tcl }
 
-# The pin registers are clocked ahead of the rest, so that their ports' hold needs little
-# padding. The tree builder takes the latency as the skew to build.
-set_clock_latency -$pin_register_lead [get_pins -of_objects [get_cells $pin_registers] -filter "name == CLK"]
-
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
     {*}$clock_tree_options

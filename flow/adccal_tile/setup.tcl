@@ -47,10 +47,6 @@ set slvt_share_max 0.35
 # clock tree
 set clock_skew_max 25
 set clock_sink_slew_max 60
-# The pin registers lead the tree by this much at SS. Sign-off holds port registers within
-# 30 ps of the mean arrival.
-set pin_registers pin_*
-set pin_register_lead 25
 
 # hold repair, in ps beyond the constraints' own uncertainty
 set hold_margin 10
