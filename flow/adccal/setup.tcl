@@ -88,3 +88,7 @@ set axi_delay_step 20
 # hold repair, in ps beyond the constraints' own uncertainty
 set hold_margin 10
 set scan_hold_margin 15
+
+# Hold cells may not take setup below this at SS. Detailed routing took up to 9 ps off the
+# crossings from axi_clk into clk once repair had left them at 0.
+set hold_setup_margin 15

@@ -51,3 +51,4 @@ set clock_sink_slew_max 60
 # hold repair, in ps beyond the constraints' own uncertainty
 set hold_margin 10
 set scan_hold_margin 5
+set hold_setup_margin 0
