@@ -52,6 +52,16 @@ own margins file (``constraints/adccal.margins.sdc``), which sign-off never read
 padded their paths with whole hold buffers and left +14.1 ps of setup, against +57.7 ps without it, so it was taken off
 that direction.
 
+Setup at the hold stage
+-----------------------
+
+The first release build of this change (``c507fcb``) passed sign-off's setup at the top by +7.6 ps, but flat timing at
+SS missed by 1.9 ps on ``u_axi.axi_phase`` into ``u_regs.command_data[1]``. Hold repair had put three hold cells on these
+crossings from ``axi_clk`` into ``clk`` and left their setup at 0 ps on the global routes, and routing took the rest. The
+top's repair now keeps 15 ps of setup at SS (``hold_setup_margin``). With it the same 2,304 cells went in, the hold
+stage's worst setup rose from +16.1 to +29.9 ps, and flat timing of the routed top gave +18.8 ps at SS and +1.4 ps of
+hold at FF. The tile keeps 0 and came out unchanged, cell for cell.
+
 Tile port budgets
 -----------------
 
@@ -68,14 +78,19 @@ sign-off run, 3.9 mW over eight tiles, against under 0.01 mW that the 86 hold ce
 Top inputs
 ----------
 
-The top's observation and pass-through registers need about 54 ps at FF before repair (run 025). With the port buffer
-about 42 ps remain, which one hold buffer covers. A lead would have to reach about 42 ps at FF, and more at SS, to save that
-cell. Sign-off holds every port register within 30 ps of the mean clock arrival, and the next stages leave
-little room at FF: ``u_feeder.hold_sample`` keeps +21.7 ps, ``u_pass.pass_out`` +19.4 ps and the spine's first stage
-+1.0 ps before repair, against the 10 ps margin. A lead within those bounds saves no cell and would pad the next stage,
-so the top's input registers stay on the balanced tree. Two trials of the top's tree changed nothing that counts: with
-its clock gates cloned the registers still lay 67.0 ps apart with derates (66.3 ps before), and a tree built without
-looking at the data paths needed 3,635 hold cells against 3,550.
+The top's observation and pass-through registers needed about 54 ps at FF before repair (run 025), and the port buffer
+now gives about 12 ps of it. A lead at these registers was judged on the hold stage's estimates of the 1.0 layout: the
+next stages keep little at FF (``u_feeder.hold_sample`` +21.7 ps, ``u_pass.pass_out`` +19.4 ps and the spine's first
+stage +1.0 ps before repair, against the 10 ps margin), and sign-off holds every port register within 30 ps of the mean
+clock arrival. A lead of about 10 ps was the most those bounds allowed, and it looked too small to save the one hold cell
+left on each input, so none was built. Two trials of the top's tree changed nothing that counts: with its clock gates
+cloned the registers still lay 67.0 ps apart with derates (66.3 ps before), and a tree built without looking at the data
+paths needed 3,635 hold cells against 3,550.
+
+The census of the release layout (run 027) shows that this judgement was wrong for the observation inputs: each takes
+two hold cells, because one leaves it about 9.5 ps past the check at FF, 0.5 ps short of the margin. A lead of a few ps,
+or a margin of 6 ps on ends fed from input ports, whose loss to sign-off was at most 5 ps in run 025, would take about
+640 cells off. Neither was run in this release.
 
 Trials
 ------
@@ -91,20 +106,22 @@ Top chains regrouped by leaf                         25                2,161
 Memory inputs 10 ps more                             25                2,171
 Top hops at 15 ps, crossings 10 ps more              25                2,435 or 2,537
 Tile lead taken out                                  112               2,303
+Top repair keeps 15 ps of setup                      112               2,304
 ===================================================  ================  ====================
 
-=========================================  ===========  =======================
-Sign-off of the trials                     Setup at SS  Hold at FF
-=========================================  ===========  =======================
-Tile, HB4xp67, hops at 0 ps, budgets at 0  +28.4 ps     +2.3 ps
-Tile, lead, hops at 0 ps                   +24.6 ps     +0.9 ps
-Tile, lead, hops at 5 ps                   +24.7 ps     +4.6 ps
-Top, hops at 10 ps                         -            -2.3 ps, 4 hops
-Top, chains regrouped                      -            -0.3 ps, 1 memory input
-Top, memory inputs 10 ps more              +55.0 ps     -1.0 ps, 1 hop
-Top, hops at 15 ps, crossings both ways    +14.1 ps     +1.3 ps
-Top, crossings from ``clk`` only           +57.7 ps     +6.5 ps
-=========================================  ===========  =======================
+===========================================  ===========  =======================
+Sign-off of the trials                       Setup at SS  Hold at FF
+===========================================  ===========  =======================
+Tile, HB4xp67, hops at 0 ps, budgets at 0    +28.4 ps     +2.3 ps
+Tile, lead, hops at 0 ps                     +24.6 ps     +0.9 ps
+Tile, lead, hops at 5 ps                     +24.7 ps     +4.6 ps
+Top, hops at 10 ps                           -            -2.3 ps, 4 hops
+Top, chains regrouped                        -            -0.3 ps, 1 memory input
+Top, memory inputs 10 ps more                +55.0 ps     -1.0 ps, 1 hop
+Top, hops at 15 ps, crossings both ways      +14.1 ps     +1.3 ps
+Top, crossings from ``clk`` only             +57.7 ps     +6.5 ps
+Top, tile lead out, whole run (``c507fcb``)  +7.6 ps      +5.1 ps
+===========================================  ===========  =======================
 
 Not done
 --------

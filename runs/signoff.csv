@@ -2,19 +2,19 @@ name,figure,value
 adccal,bench_beats_per_kcycle,1000
 adccal,bench_workload_end_ns,6763
 adccal,bench_workload_start_ns,69
-adccal,cell_area_um2,6076.17
+adccal,cell_area_um2,6076.27
 adccal,core_area_um2,80653.6
 adccal,die_area_um2,80653.6
 adccal,excepted_endpoints,8
 adccal,exceptions,6
-adccal,hold_slack_ns,0.005111
+adccal,hold_slack_ns,0.001583
 adccal,max_delays_ns,0.8888
 adccal,period_ns,0.8888
-adccal,power_mw,128.163
-adccal,setup_slack_ns,0.007558
+adccal,power_mw,128.156
+adccal,setup_slack_ns,0.06528
 adccal,synth_cells,20508
 adccal,timed_endpoints,39698
-adccal,wire_length_um,560159
+adccal,wire_length_um,558016
 adccal_tile,bench_beats_per_kcycle,1000
 adccal_tile,bench_workload_end_ns,6763
 adccal_tile,bench_workload_start_ns,69
