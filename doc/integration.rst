@@ -61,7 +61,7 @@ M9 straps, with the two rails' grids offset by half a step. Its drop analysis fe
 along the whole length of its straps. A coarser grid, or bumps that miss the block's M9 straps, needs a new analysis. Each
 bump is taken as a single point on one strap, which is pessimistic for a real bump pad that spans several straps. With
 VDD bumps at x = 31.2 + 50i um and y = 25 + 50j um, and VSS bumps at x = 53 + 50i um and y = 50 + 50j um, the worst
-static drop under the sustained workload is 0.88% on VDD and 1.80% on VSS (run 021).
+static drop under the sustained workload is 0.88% on VDD and 1.80% on VSS (run 027).
 
 The specification's limit on static drop is 3% of the supply on each rail, counted from the block's feed points to any
 cell inside it, because the rail is shared with the ADC's digital logic. Drop ahead of the bumps is the chip's. Inside the
@@ -77,21 +77,21 @@ sustained workload:
      - VDD
      - VSS
      - Limit
-   * - Top, bumps to tile and macro pins (run 021)
+   * - Top, bumps to tile and macro pins (run 027)
      - 0.88%
      - 1.80%
      - 2%
-   * - Tile, M6 pins to its cells (run 020)
-     - 0.14%
-     - 0.13%
+   * - Tile, M6 pins to its cells (run 027)
+     - 0.16%
+     - 0.12%
      - 1%
    * - Sum, worst case
-     - 1.02%
-     - 1.93%
+     - 1.04%
+     - 1.92%
      - 3%
 
 The sum adds the worst points of the two levels, which need not lie above each other, so it is an upper bound. The block
-draws 129.7 mW in the sustained workload (run 021), of which the eight tiles take 8.03 mW each and the seven memories the
+draws 128.2 mW in the sustained workload (run 027), of which the eight tiles take 7.99 mW each and the seven memories the
 assumed macro powers given in the Specification chapter (Power and IR drop). Figures that rest on the memories' assumed
 powers are estimates.
 
@@ -248,7 +248,9 @@ polarity says whether it holds the bit shifted in at ``scan_in`` or its compleme
 Every flop shifts on the rising edge of its clock pin. The tile's six chains hold 714 or 715 flops on ``clk``. The top's
 chains 0 to 6 hold 1,092 flops and chain 7 holds 1,093, all on ``clk`` but the first 78 flops of chain 7, which are on
 ``axi_clk`` and are followed by the block's one lockup latch (``scan_lockup_7``, open while ``axi_clk`` is low). The
-figures are those of the final netlists of run 021.
+figures are those of the final netlists of run 027. The top's chains are regrouped by clock leaf once its clock tree
+is built, between the first and last flop of each chain's ``clk`` segment, so that a hop seldom joins two leaves that
+part high in the tree. Each chain keeps the flops, ends and lockup latch of the stitch after placement.
 
 Hand-off views
 --------------

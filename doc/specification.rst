@@ -442,7 +442,8 @@ Timing budgets
    * - Spine
      - At most about 150 um of wire for each register stage.
    * - Tile boundary
-     - 620 ps for the top's register and wire, which leaves 241.8 ps for the tile's pin to its pin register.
+     - 620 ps for the top's register and wire, which leaves 241.8 ps for the tile's pin to its pin register. The least
+       delays outside the tile are in the table below.
    * - AXI to core and back
      - One core cycle, 888.8 ps, with no synchronizer.
    * - Pass-through
@@ -450,7 +451,7 @@ Timing budgets
    * - Macro outputs
      - 80 ps of setup slack beyond sign-off's.
    * - Macro inputs
-     - About 30 ps of hold padding at FF on each of the 774 inputs.
+     - Hold repair aims 20 ps past the hold check at the 774 inputs, 10 ps more than elsewhere (section Hold repair).
    * - Reset pins
      - Wire to the first synchronizer stage within one core cycle.
 
@@ -500,6 +501,53 @@ block. The inside share is what is left of the period after the outside delay an
 Every port is driven by a ``BUFx2_ASAP7_75t_R`` and loaded with 4 fF in every mode. The budgets of the scan ports, which
 differ by mode, are given in the Integration chapter (Scan).
 
+The specification gives the block's ports no least delay outside, so every input and output of the top keeps 0 ps. The
+tile's ports face the top alone, and their least delays are what the routed top delivers. For each port group the flat
+timing of the routed top at FF gives the earliest arrival at the tile pin over the eight copies, against the copy's
+mean clock arrival. For the outputs it gives the least output delay that the top's shortest paths from the pin still
+cover. Each budget is that figure less 10 ps, rounded down (run 025, ``make tile-budgets``). The same budgets stand in
+both modes, because the top gives the same figures in ``shift``. SS gives 30 to 60 ps more than FF and does not bind.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Tile ports
+     - Earliest at FF (ps)
+     - Least delay (ps)
+     - Earliest at
+   * - ``beat_valid``, ``beat_restart``, ``beat_close`` in
+     - 33.4
+     - 23
+     - ``u_tile5/beat_valid``
+   * - ``beat_sample`` in
+     - 30.1
+     - 20
+     - ``u_tile1/beat_sample[2]``
+   * - ``beat_decision`` in
+     - 35.9
+     - 25
+     - ``u_tile2/beat_decision[6]``
+   * - ``drain_en``, ``drain_sel`` in
+     - 31.5
+     - 21
+     - ``u_tile0/drain_sel[0]``
+   * - ``scan_in`` in
+     - 26.1
+     - 16
+     - ``u_tile4/scan_in[4]``
+   * - ``drain_sum`` out
+     - 1.0
+     - -9
+     - ``u_tile4/drain_sum[2]``
+   * - ``scan_out`` out
+     - 26.9
+     - 16
+     - ``u_tile6/scan_out[5]``
+
+The figures come from release 1.0's layout, whose tiles padded their own pins. The top of this release still keeps
+positive hold on every path across the tile boundary in flat timing at FF (section Routed timing).
+
 The one-cycle accumulator loop is the design's hardest timing. It spans 64(3+L) accumulators and 14,016 accumulator bits
 at L = 3, under the SLVT limit below. A script lists, from the signed-off top, the worst feedback path of every
 accumulator with its slack at SS and the Vt mix of its cells. The loop report passes when it lists every accumulator and
@@ -546,7 +594,7 @@ the FF corner, detailed route and DRC follow in the routed runs below.
 Routed timing
 ~~~~~~~~~~~~~
 
-Both levels have been routed to GDS and signed off. Sign-off times them at SS and FF with extracted parasitics, and the
+Both levels have been routed to GDS. Sign-off times them at SS and FF with extracted parasitics, and the
 table gives setup at SS and hold at FF, the worst corner of each. The top is timed with the routed tile's views and the
 macros' typical-only views, and flat timing joins the routed netlists and parasitics of both levels, so every figure
 that involves the macros is an estimate.
@@ -559,34 +607,38 @@ that involves the macros is an estimate.
      - ``adccal_tile``
      - ``adccal``
    * - Worst setup slack at SS, sign-off
-     - +28.3 ps (run 020)
-     - +68.9 ps (run 021)
+     - +25.4 ps (run 027)
+     - +65.3 ps (run 027)
    * - Worst hold slack at FF, sign-off
-     - +8.1 ps (run 020)
-     - +2.9 ps (run 021)
+     - +3.5 ps (run 027)
+     - +1.6 ps (run 027)
    * - Total negative slack
-     - 0 (run 020)
-     - 0 (run 021)
+     - 0 (run 027)
+     - 0 (run 027)
    * - Worst setup slack at SS and hold slack at FF, flat across both levels
      -
-     - +20.1 ps and +3.2 ps (run 021)
+     - +18.8 ps and +1.4 ps (run 027)
    * - Cells added by hold repair
-     - 981 buffers (run 016)
-     - 8,623 (run 019)
+     - 114 (run 027)
+     - 2,307 (run 027)
    * - Gcell edges over the router's reserve after hold repair
-     - 0 (run 016)
-     - 7, one track each, in the spine (run 019)
+     - 0 (run 027)
+     - 4, one track each, on M2 and M4 (run 027)
    * - Detailed route violations
-     - 0 (run 016)
-     - 0 (run 019)
+     - 0 (run 027)
+     - 0 (run 027)
    * - Verdict
-     - SIGNOFF PASS (run 020)
-     - SIGNOFF PASS (run 021)
+     - SIGNOFF PASS (run 027)
+     - SIGNOFF OPEN on the testbench's row (run 027)
+
+Release 1.0 gave +28.3 and +68.9 ps of setup and +8.1 and +2.9 ps of hold (runs 020, 021) with 981 and 8,646 hold
+cells. The top's hold repair keeps 15 ps of setup at SS, because its hold cells on the crossings from ``axi_clk`` into
+``clk`` had otherwise left flat timing 1.9 ps short (run 026).
 
 The flow's own timing of the routed top takes the macros' clock to output 80 ps later than sign-off does and still gives
 +54.6 ps of setup at SS (run 019), so the paths from the macro outputs keep the extra slack that the budget asks for. The
 worst setup path of the top runs from the AXI phase flop into the register block, because every crossing carries the
-40 ps of clock pin skew.
+40 ps of clock pin skew. In release 1.1 the paths from the macro outputs keep +466.5 ps at global route with that margin (run 027).
 
 Power and IR drop
 -----------------
@@ -614,10 +666,10 @@ the logic comes from the sustained workload simulation on the final netlist. Eac
 own sign-off run under the same workload, because the tiles hold most of the block's cells and their current flows
 through the top's mesh. The top's sign-off cannot pass without that run.
 
-Under the sustained workload the block draws 129.7 mW (run 021), of which the eight tiles take 64.3 mW (8.03 mW each,
-run 020) and the memories 45.6 mW. The worst static drop is 0.88% on VDD and 1.80% on VSS, both at ``u_bank1`` next to
-the south edge, half a bump step from the nearest VSS bump row (run 021). The tile drops 0.14% on VDD and 0.13% on VSS
-from its M6 pins (run 020), so the two levels add up to at most 1.94%, within the 3% limit.
+Under the sustained workload the block draws 128.2 mW (run 027), of which the eight tiles take 63.9 mW (7.99 mW each)
+and the memories 45.6 mW. The worst static drop is 0.88% on VDD and 1.80% on VSS, both at ``u_bank1`` next to the south
+edge, half a bump step from the nearest VSS bump row. The tile drops 0.16% on VDD and 0.12% on VSS from its M6 pins, so
+the two levels add up to at most 1.92%, within the 3% limit (run 027). Release 1.0 drew 129.7 mW (run 021).
 
 Vt mix
 ------
@@ -888,22 +940,49 @@ the routed top (run 017). Tile 2j stands R0 at (20.304 + 78.624j, 0) and tile 2j
      - 380.970
      - 2.160
 
-Hold buffers
-~~~~~~~~~~~~
+Hold repair
+~~~~~~~~~~~
 
-The 774 macro inputs (74 on each bank and 138 on each capture macro, clocks aside) were planned to need about 30 ps of
-hold padding at FF each, about one buffer. Room for about 800 buffers (0.073 um\ :sup:`2` each, 58 um\ :sup:`2` in all)
-is kept next to the pin edges, 552 in the two capture channels and 222 in the bank channel and east of bank 2.
+Hold is repaired once the routes are global, at SS and FF together, with the kit's hold buffer ``HB4xp67_ASAP7_75t_R``
+alone. It gives 52.9 ps at FF for 0.102 um\ :sup:`2`, 2.2 times a ``BUFx2``'s delay for each um\ :sup:`2`, and a third
+of its leakage (run 025). Every input gets its port buffer first, so repair counts its delay. Repair then pads each end
+to a margin past its hold check, and pads no end that already meets it.
 
-Each capture channel has 3.04 um between halos over 84 um, 153 um\ :sup:`2` at 60%. Its pair's 256 read registers take 93
-um\ :sup:`2` and the hold buffers of its 276 inputs take 20 um\ :sup:`2`, which leaves room for about two more buffers on
-each input. Nets leave the channel on M5 and M7 over the macros.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 46
 
-Hold repair of the routed top inserted 8,598 buffers (run 017). About 3,900 of them pad the observation registers in the
-west strip and 4,200 the pass-through stage and the chain hops in the spine. Those inputs have 0 ps of minimum delay
-outside the block against the mean clock arrival, while the clocks of their registers come up to 57 ps later at SS with
-derates. The east region holds 519, and 103 of these stand right in front of memory and tile inputs. The memories' clock
-pins ride the register tree, so their inputs need far less padding than planned.
+   * - Ends
+     - Margin
+     - Basis
+   * - Register inputs, outputs and tile pins
+     - 10 ps
+     - Ends repaired near the margin lost at most 5 ps to sign-off in release 1.0 (run 025).
+   * - Memory inputs
+     - 20 ps
+     - They lost up to 16 ps, because the global routes overprice the long wires into the macros.
+   * - Paths from ``clk`` into ``axi_clk``
+     - 20 ps
+     - They lost up to 9 ps in a trial of this release (run 026).
+   * - Chain hops in the tile
+     - 5 ps
+     - They lost at most 4.2 ps.
+   * - Chain hops at the top
+     - 15 ps
+     - They lost up to 16.7 ps, on long hops.
+
+The margins of the memory inputs and the crossings stand in the flow's own margins file as a larger hold uncertainty,
+which sign-off does not read. At the top, repair may not take any path's setup below 15 ps at SS, which keeps the
+crossings from ``axi_clk`` into ``clk`` clear of the routing's share (run 026). The top's chains are regrouped by clock leaf once its tree is built (section Scan in the
+Integration chapter), so that few hops join leaves that part high in the tree.
+
+The ports that pay most are the inputs. Their delay outside counts from the reference register's early clock, and the
+capture register takes its late one, so the 5% derates open about 10% of the insertion delay between the two (about
+23 ps at FF at the top and 10 ps in the tile). The uncertainty, the flop's hold time and the margin come on top. The
+tile's pin registers get the least delays of its port budgets. The top's ports have none. Behind its port buffer each
+observation input takes two hold buffers, because one leaves it about 9.5 ps past the check at FF, short of the 10 ps
+margin, and each pass-through input takes one or two (run 027). Those ends lost at most 5 ps to sign-off in release 1.0,
+so the margin there is larger than the measurement needs (see the README's open items).
 
 Layers
 ~~~~~~

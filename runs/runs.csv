@@ -25,3 +25,9 @@ run,date,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2,n
 023,2026-12-20,adccal,release,68.9,0,2.9,-,0,6523,"signoff run --release: SIGNOFF PASS; DRC on 162 of 810 windows, 268 of 810 with two more draws"
 024,2026-12-20,adccal_tile,sign-off,28.3,0,8.1,0,0,3281,"make signoff from a fresh clone of 5c7f542: SIGNOFF PASS"
 024,2026-12-20,adccal,sign-off,68.9,0,2.9,-,0,6523,"make signoff from a fresh clone of 5c7f542: SIGNOFF PASS, every script passes, 48 min 57 s in all"
+025,2026-12-20,adccal_tile,measurement,28.3,0,8.1,0,0,3281,"hold census of release 1.0: 981 hold cells (623 on chain hops, 339 at the beat and drain pins, 19 at scan_in)"
+025,2026-12-20,adccal,measurement,68.9,0,2.9,-,0,6523,"hold census of release 1.0: 8,646 hold cells, 3,634 on the observation inputs"
+026,2026-12-20,adccal_tile,sign-off,24.7,0,4.6,0,0,-,"trial: HB4xp67, chain hops at 5 ps, port budgets, pin registers led by 25 ps (taken out: +0.49 mW); --only slack"
+026,2026-12-20,adccal,sign-off,7.6,0,5.1,4,0,6076,"trial, the layout of c507fcb: whole run, every check but gatesim (the testbench row) passes; flat SS setup -1.9 ps, fixed by keeping 15 ps of setup in hold repair"
+027,2026-12-20,adccal_tile,sign-off,25.4,0,3.5,0,0,3224,"make signoff from a fresh clone of 66a325a: SIGNOFF PASS, 114 hold cells"
+027,2026-12-20,adccal,sign-off,65.3,0,1.6,4,0,6076,"make signoff from a fresh clone of 66a325a: SIGNOFF OPEN on the testbench's power-up row, 2,307 hold cells, 128.16 mW, 39 min 10 s in all"

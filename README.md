@@ -8,69 +8,93 @@ drain, the LMS sequencer, the AXI4-Lite registers, the pass-through bus and all 
 
 ![Routed top: two rows of four tiles around the spine, capture macros in the north half of the east region and result banks in the south half](doc/images/adccal_routed.png)
 
-The picture is the routed top, drawn by `flow/lib/picture.tcl` (`make adccal-routed-picture`) from the layout of run 024,
-and equal byte for byte to the one drawn in run 019; the routed tile is in `doc/images/adccal_tile_routed.png`.
+The picture is the routed top of release 1.1, drawn by `flow/lib/picture.tcl` (`make adccal-routed-picture`) from the
+layout of run 027; the routed tile is in `doc/images/adccal_tile_routed.png`.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is the tag `v1.0`, on commit `b296521`. Its figures come from one `make signoff` from a fresh clone of commit `5c7f542`
-(run 024). The commits after it up to the tag change only run records, documents and a script that maps the sampled
-DRC windows, none of which `make signoff` reads.
+A release is a commit. Tags stay in the repository where they were made, so a fresh clone names each release by its
+commit, and `make signoff` rebuilds it from that commit alone.
 
-The design is **signed off at both levels**. In run 024 the tile `adccal_tile` and the top `adccal` each give SIGNOFF
-PASS in a whole run of the sign-off command, and every script of the project passes on the routed levels. The release
-bars (`signoff run --release`) pass on both levels (run 023). `signoff/pending` is empty.
+| Release | Commit | Figures from | What changed |
+|---|---|---|---|
+| 1.0 | `b296521` | run 024, `make signoff` from a fresh clone of `5c7f542` | First release: both levels signed off, hand-off views and their checks |
+| 1.1 | {R11} | run 027, `make signoff` from a fresh clone of `66a325a` | Hold repair recovered at its cause (runs 025, 026): 3,219 hold-repair cells in all against 16,494, the tile's port budgets taken from the routed top, the top's chains regrouped by clock leaf, 1.51 mW less power. The block's interface is unchanged. The top is not signed off: one row is open (below). |
+
+The commits after `66a325a` up to {R11} change only documents and run records, which `make signoff` does not read.
+
+## Release 1.1
+
+The tile `adccal_tile` gives **SIGNOFF PASS**. The top `adccal` gives **SIGNOFF OPEN**: every check passes but the
+gate-level simulation, and that miss stands in `signoff/pending`. The testbench judges `trim_strobe` one edge before the
+power-up reset reaches it. It counts that reset from edge 0, while `rst_n` is first sampled at edge 1, so from a random
+start its check at edge 5 sees a value that rests on the reset synchronizer's start state. On the 1.1 netlist this shows
+from the third random start; the other starts and the synthesized netlist pass. The testbench is locked as released in
+1.0 for this release, so it was not changed, and the top is **not signed off**. Run 027 gives the trace. Release 1.0's
+netlist passed the same check from all four starts; the value that the check reads at edge 5 rests on random start
+states there too, by the same reasoning, but that was not traced.
 
 The RTL is frozen at commit `fca8a36` and unchanged since. The outline, 448.52 x 179.82 um (80,654 um2, 2.49:1) with
 tiles of 72.306 x 72.360 um, is held by the specification's die-area goals (80,700 and 5,240 um2).
 
-| Target | Specification | Measured (run 024 unless named) | Where |
-|---|---|---|---|
-| Setup at SS, 5% OCV, 27 ps uncertainty | 888.8 ps, slack >= 0 | tile +28.3 ps, top +68.9 ps, flat +20.1 ps | sign-off `slack`, `runs/flat_timing_ss.txt` |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | tile +8.1 ps, top +2.9 ps, flat +3.2 ps | sign-off `slack`, `runs/flat_timing_ff.txt` |
-| Clock pin skew between `clk` and `axi_clk` | 40 ps either way, on every crossing path | crossings keep +10.2 ps of hold at FF and +54.2 ps of setup at SS with it | run 019, sign-off `slack` |
-| Accumulator loops | no negative slack | 384 of 384 close, worst +43.1 ps, 31.5% SLVT on the worst paths | `runs/loop_report.txt` |
-| Sustained workload | 1000 beats per 1000 cycles | 1000 | bench, `+test=workload` |
-| Testbench, coverage, mutants | all pass, 90% lines and branches | 12 of 12 runs; coverage 100% tile, 99.7% / 99.3% top; mutants pass, top 29 of 30 and 19 of 20 caught | sign-off `bench`, `coverage`, `mutants`; run 022 |
-| Gate-level simulation | all runs from random, ones and zeros | 24 of 24 items at each level | sign-off `gatesim` |
-| Cells, eight tiles and top | about 209,000 | 164,323 at synthesis (eight tiles of 17,974 and the top's 20,531) | sign-off `design` |
-| Outline | at most 80,700 um2, about 2.5:1 | 80,654 um2, 2.49:1; tile 5,232 um2 | sign-off `goals`, layout check |
-| Channels, pins, layers, macro orientation | as specified | held by the layout check on the placed and the routed levels | `make adccal-check`, `make LEVEL-check-routed` |
-| Scan chains | 6 per tile, 8 in the top, balanced | tile 714/715, top 1,092/1,093; shift simulation passes from the chain definitions | `make scan-shift` |
-| Four-state reset simulation | no unknown control output | none | `make reset-sim` |
-| SLVT share after routing | at most 35% per level | tile 9.1%, top 5.2% of its own cells | `make vt-final` |
-| Clock skew at the registers | no target | tile 11.1 / 12.0 ps, top `clk` 24.9 / 18.7 ps (SS / FF) | `runs/clock_tree.txt` |
-| Static IR drop | 1% tile, 2% top | tile 0.14% / 0.13%, top 0.88% / 1.80% (VDD / VSS), each tile loaded with its own run's 8.03 mW | sign-off `ir` |
-| Power, sustained workload | no target | tile 8.03 mW, top 129.66 mW | sign-off `power` |
-| DRC, LVS, routing | clean | both levels pass (ASAP7: no class beyond a stock block's); DRC on sampled windows | sign-off `drc`, `lvs`, `routing`; run 023 |
+| Target | Specification | 1.0 (run 024) | 1.1 (run 027) | Where |
+|---|---|---|---|---|
+| Hold-repair cells, eight tiles and top | at most 4,100 in 1.1 | 16,494 (8 x 981 + 8,646), 1,361.6 um2 | 3,219 (8 x 114 + 2,307), 328.0 um2 | `make hold-census` |
+| Power, sustained workload | below 129.66 mW in 1.1 | 129.66 mW (tile 8.03) | 128.16 mW (tile 7.99) | sign-off `power`, `make power-split` |
+| Setup at SS, 5% OCV, 27 ps uncertainty | 888.8 ps, slack >= 0 | tile +28.3, top +68.9, flat +20.1 ps | tile +25.4, top +65.3, flat +18.8 ps | sign-off `slack`, `runs/flat_timing_ss.txt` |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | tile +8.1, top +2.9, flat +3.2 ps | tile +3.5, top +1.6, flat +1.4 ps | sign-off `slack`, `runs/flat_timing_ff.txt` |
+| Hold across the tile boundary, flat at FF | slack >= 0 | +42.1 in, +26.8 out | +32.5 in, +24.1 out | `runs/flat_timing_ff.txt` |
+| Accumulator loops | no negative slack | 384 of 384, worst +43.1 ps | 384 of 384, worst +37.8 ps | `runs/loop_report.txt` |
+| SLVT share after routing | at most 35% per level | tile 9.1%, top 5.2% | tile 9.7%, top 9.4% | `make vt-final` |
+| Static IR drop (VDD / VSS) | 1% tile, 2% top | tile 0.14 / 0.13%, top 0.88 / 1.80% | tile 0.16 / 0.12%, top 0.88 / 1.80% | sign-off `ir` |
+| Scan chains | 6 per tile, 8 in the top, balanced | tile 714/715, top 1,092/1,093 | the same; shift simulation passes | `make scan-shift` |
+| Gate-level simulation | all runs from random, ones and zeros | 24 of 24 at each level | tile 24 of 24, top 12 of 24 (the open row) | sign-off `gatesim` |
+| Cells, eight tiles and top | about 209,000 | 164,255 | 164,232 (eight tiles of 17,967 and the top's 20,496) | sign-off figure `all_levels_cells` |
+| Outline, pins, layers, channels | as specified | held | held, unchanged | sign-off `goals`, `make LEVEL-check-routed` |
+| Sustained workload | 1000 beats per 1000 cycles | 1000 | 1000 | bench, `+test=workload` |
+| Testbench, coverage, mutants | all pass, 90% lines and branches | pass; top 29 of 30 and 19 of 20 mutants | the same bench and RTL, pass | sign-off `bench`, `coverage`, `mutants` |
+| DRC, LVS, routing | clean | both levels pass | both levels pass | sign-off `drc`, `lvs`, `routing` |
+| Clock skew at the registers | no target | tile 11.1 / 12.0 ps, top 24.9 / 18.7 ps (SS / FF) | tile 11.6 / 11.1 ps, top 19.0 / 16.4 ps (SS / FF) | `runs/clock_tree.txt` |
+
+The cell row gives the sign-off's own figure, which counts the cells of the synthesized netlists without their tie cells;
+release 1.0's README gave 164,323 from the synthesis counts instead.
+
+Hold repair now pads with the kit's hold buffer `HB4xp67` alone, after every input has its port buffer, with margins
+that the measurement of run 025 supports (Specification chapter, Hold repair). The port buffers are no hold cells and are
+counted apart: 130 in each tile and 811 at the top, against 6 and 155 in 1.0, where hold cells stood in for most of them.
+Of the 1.51 mW saved, the hold cells give 1.53 mW (0.80 at the top, 0.72 in the tiles), the new port buffers cost 0.40
+mW, and the rest of the logic draws 0.38 mW less. Leakage rose from 1.151 to 1.181 mW in all, in the logic outside the hold
+cells, while the hold cells' own leakage fell from 2.1 to 0.1 uW (run 027).
 
 ## Closed and open
 
-Closed: both levels signed off in one `make signoff` from a fresh clone (run 024), the release bars on both levels (run
-023), the hand-off views with their checks (`make handoff`, `make view-check`), and the Specification, Interface and
-Integration chapters read against the frozen RTL and the routed layout.
+Closed in 1.1: the hold-repair recovery with every figure that 1.0 met still met except the top's gate-level simulation,
+the sign-off of the tile, the release run from a fresh clone (run 027), and the hand-off views rebuilt and checked from
+it ({HANDOFF}).
 
 Open:
 
-- Two mutants of the top survive (`u_capture3.read_pending` and `u_regs.capture_wait` stuck at 1). The `meet` run aims
-  at both and each fails when paired with the fault that removes the other guard, but neither changes an output alone.
-  Run 022 argues why; that is an argument, not a proof.
-- DRC runs on a sample of 10 um windows. The release run and two more draws checked 60 of the tile's 64 windows and
-  268 of the top's 810 (run 023); the rest were checked by no run.
-- The Liberty view of the top reads up to 48.6 ps less output slack at SS than the block has, because no Liberty view
-  carries the clock reconvergence credit. The view is pessimistic by that much, and the view check compares it once the
-  credit is taken off. The view leaves out the mode `shift` and the crossings inside the block (Integration chapter).
-- The delivered SDC files, written as the timer applied them, were compared with their source at SS only.
+- The top is not signed off: `adccal:gatesim:final/test=*` in `signoff/pending`, a fault of the locked testbench's
+  power-up check of `trim_strobe` (above). The fix is in the testbench (count the power-up reset from edge 1), for a
+  release that may change it.
+- Every observation input of the top takes two hold cells where one leaves it 0.5 ps short of the 10 ps margin. Ends fed
+  from input ports lost at most 5 ps to sign-off in release 1.0, so a smaller margin there, or a lead of a few ps at
+  those registers, would take about 640 cells off. Neither was run (run 026).
+- The top's hold slack is +1.6 ps at sign-off and +1.4 ps in flat timing at FF, thinner than release 1.0's +2.9 and
+  +3.2 ps, because repair no longer pads ends that already meet its margins.
+- Two mutants of the top survive (`u_capture3.read_pending` and `u_regs.capture_wait` stuck at 1), argued in run 022,
+  not proved.
+- DRC runs on a sample of 10 um windows; release 1.0's runs covered 60 of the tile's 64 windows and 268 of the top's 810
+  (run 023). Release 1.1 was checked on the draw of its own sign-off runs only.
+- The Liberty view of the top is pessimistic by the clock reconvergence credit on the AXI outputs ({VIEWPESS}), and
+  leaves out the mode `shift` and the crossings inside the block (Integration chapter). The delivered SDC is compared
+  with its source at SS only. The reset ports are compared for presence only.
 - Cells in the edge rows reach 0.023 um past the die on the north and south edges; the Integration chapter asks for a
   0.1 um gap there.
-- Figures that rest on the SRAM views, which have typical timing and assumed power only, are estimates (Integration
-  chapter). The bumps are modelled as single points on the M9 straps.
-- The top's global route left 7 gcell edges one track over the router's reserve in the spine (run 019); detailed routing
-  ended with no router marker.
-- The hold stage's loop that buffers an input's branch stopped after its third round with 16 branches under its 10 ps
-  margin (run 019); the sign-off's hold slack is positive.
-- The AXI registers are clocked 22.4 ps (SS) and 13.7 ps (FF) after the register block on the routed top, against the
-  half buffer that the tree's balancing aims at on placement estimates. The crossings' timing includes it.
+- Figures that rest on the SRAM views, which have typical timing and assumed power only, are estimates. The bumps are
+  modelled as single points on the M9 straps.
+- The top's global route leaves a few gcell edges of the spine one track over the router's reserve; detailed routing
+  ends with no marker.
 
 ## Building and testing
 
@@ -82,7 +106,7 @@ It runs the sign-off command's lock, design, bench, coverage and mutant checks o
 placement with its placement gate (unconstrained endpoints, names that match nothing, illegal macros, unconnected
 supplies), the equivalence proof of the placed tile, the early sign-off of both levels, the layout check of the placed
 tile, and the top's floorplan and placement with its layout check and a damaged copy that must fail it. From a fresh
-clone with an empty HOME its eleven steps took 10 min 34 s, of which the top's four steps took about one minute.
+clone of `c507fcb` with an empty HOME its eleven steps passed in 11 min 30 s, beside a release build on the same machine.
 
 The release flow is
 
@@ -91,7 +115,7 @@ The release flow is
     make view-check  # the views against the routed levels
 
 `make signoff` ends with a summary in `build/signoff_all/summary.txt` and fails when any step fails, times out or prints
-no verdict. Other targets:
+no verdict. At release 1.1 it fails on the top's sign-off step alone, whose verdict is SIGNOFF OPEN (run 027). Other targets:
 
 | Target | What it does |
 |---|---|
@@ -104,7 +128,9 @@ no verdict. Other targets:
 | `make bench-NAME`, `make close-fault` | one bench run on the RTL, and the close run against a feeder that closes late |
 | `make adccal_tile-early`, `make adccal-early` | early sign-off of a placed level |
 | `make adccal_tile-equiv` | equivalence proof of the placed tile |
-| `make handoff-faults`, `make view-check-faults`, `make scan-shift-faults` | each own check on its bad inputs, which must fail |
+| `make hold-census`, `make power-split` | hold-repair cells by the paths they pad, and each level's power by group, from the sign-off runs |
+| `make tile-budgets`, `make hold-correlation`, `make hold-cells` | the tile's least port delays from the routed top, the hold stage's estimate against sign-off of a release build, and the kit's buffers from its Liberty |
+| `make handoff-faults`, `make view-check-faults`, `make scan-shift-faults`, `make hold-census-fault`, `make power-split-fault`, `make hold-cells-fault` | each own check on its bad inputs, which must fail |
 
 Every stage saves a database under `build/LEVEL/` and reruns only when the content of its inputs changes. The hand-off
 views, what they hold and what they leave out are described in the Integration chapter (Hand-off views).
