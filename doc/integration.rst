@@ -259,7 +259,8 @@ Hand-off views
 has passed on the same layouts. It fails when a view is missing or one of its checks fails, and when no passing sign-off
 run of the present layout of each level is found. ``MANIFEST`` gives each file's sha256 and size, the commit and whether
 the tree was clean, and the sign-off run of each level that the views come from. ``make handoff-faults`` shows each of
-the target's checks failing on a bad input.
+the target's checks failing on a bad input. ``HANDOFF_ALLOW_UNSIGNED=1`` writes the manifest without a passing run and
+says so in it. Release 1.1's views were written that way, because its top is not signed off (README, Release 1.1).
 
 .. list-table::
    :header-rows: 1
@@ -321,10 +322,10 @@ check failing on a view with one arc scaled, one setup constraint shifted by 100
   of the period), which covers the interpolation of the view's tables on slew and load and the ports' own wire.
 
 The routed timing credits the clock path that an output's launching register shares with the register that its budget
-counts from. A Liberty view cannot carry that credit, so the view reads up to 48.6 ps less output slack at SS and up to
+counts from. A Liberty view cannot carry that credit, so the view reads up to 48.7 ps less output slack at SS and up to
 27.4 ps less at FF than the block has, on the AXI outputs, whose clock passes the AXI tree's delay buffers. The
-comparison takes that credit off the routed side, and the view then agrees with it within 2.9 ps in every group of the
-top (SS and FF, views of the sign-off parasitics). The view is pessimistic by the credit. The reset ports are compared
+comparison takes that credit off the routed side, and the view then agrees with it within 2.7 ps in every group of the
+top (SS and FF, views of the sign-off parasitics of run 027). The view is pessimistic by the credit. The reset ports are compared
 for presence only, because their maximum delay ignores the clock latency that the view's arcs include.
 
 Not checked against the routed levels: the mode ``shift``, the TT corner, slew and capacitance limits and pin

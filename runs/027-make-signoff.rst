@@ -91,5 +91,19 @@ and drain pins, 6 behind ``scan_in`` and 19 on chain hops.
 Not run
 -------
 
-DRC was checked on the draws of the two whole runs only; no further seeds were drawn. ``make handoff`` and ``make
-view-check`` followed on this run's layouts ({HANDOFF}).
+DRC was checked on the draws of the two whole runs only; no further seeds were drawn.
+
+Hand-off
+--------
+
+``make handoff`` followed in the same clone. Its manifest step refused the top, which has no passing sign-off run, so it
+was run again with ``HANDOFF_ALLOW_UNSIGNED=1``, and the manifest says that it was written so. It also records the
+clone's tree as not clean, because ``make signoff`` had rewritten the four reports in ``runs/`` that it writes, with the
+same content as committed afterwards. ``make view-check`` then passed at both levels::
+
+   PASS view timing: adccal at SS, 58 groups, largest difference -2.7 ps (setup trim_strobe), raw up to -48.7 ps
+   PASS view timing: adccal at FF, 58 groups, largest difference -2.7 ps (setup trim_code), raw up to -27.4 ps
+   PASS view timing: adccal_tile at SS, 20 groups, largest difference -3.8 ps (setup scan_out), raw up to -18.2 ps
+   PASS view timing: adccal_tile at FF, 20 groups, largest difference -1.5 ps (setup drain_sum), raw up to -9.4 ps
+   PASS view pins: adccal, 1403 signal and 2 supply pins agree with the routed DEF within 0.001 um
+   PASS view pins: adccal_tile, 172 signal and 2 supply pins agree with the routed DEF within 0.001 um

@@ -70,7 +70,7 @@ cells, while the hold cells' own leakage fell from 2.1 to 0.1 uW (run 027).
 
 Closed in 1.1: the hold-repair recovery with every figure that 1.0 met still met except the top's gate-level simulation,
 the sign-off of the tile, the release run from a fresh clone (run 027), and the hand-off views rebuilt and checked from
-it ({HANDOFF}).
+it (`make handoff` with `HANDOFF_ALLOW_UNSIGNED=1`, because the top has no passing run, whose manifest says so, and `make view-check`, both passing on the layouts of run 027).
 
 Open:
 
@@ -86,7 +86,7 @@ Open:
   not proved.
 - DRC runs on a sample of 10 um windows; release 1.0's runs covered 60 of the tile's 64 windows and 268 of the top's 810
   (run 023). Release 1.1 was checked on the draw of its own sign-off runs only.
-- The Liberty view of the top is pessimistic by the clock reconvergence credit on the AXI outputs ({VIEWPESS}), and
+- The Liberty view of the top is pessimistic by the clock reconvergence credit on the AXI outputs (up to 48.7 ps at SS and 27.4 ps at FF, run 027), and
   leaves out the mode `shift` and the crossings inside the block (Integration chapter). The delivered SDC is compared
   with its source at SS only. The reset ports are compared for presence only.
 - Cells in the edge rows reach 0.023 um past the die on the north and south edges; the Integration chapter asks for a
