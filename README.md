@@ -19,9 +19,9 @@ commit, and `make signoff` rebuilds it from that commit alone.
 | Release | Commit | Figures from | What changed |
 |---|---|---|---|
 | 1.0 | `b296521` | run 024, `make signoff` from a fresh clone of `5c7f542` | First release: both levels signed off, hand-off views and their checks |
-| 1.1 | {R11} | run 027, `make signoff` from a fresh clone of `66a325a` | Hold repair recovered at its cause (runs 025, 026): 3,219 hold-repair cells in all against 16,494, the tile's port budgets taken from the routed top, the top's chains regrouped by clock leaf, 1.51 mW less power. The block's interface is unchanged. The top is not signed off: one row is open (below). |
+| 1.1 | the commit named below | run 027, `make signoff` from a fresh clone of `66a325a` | Hold repair recovered at its cause (runs 025, 026): 3,219 hold-repair cells in all against 16,494, the tile's port budgets taken from the routed top, the top's chains regrouped by clock leaf, 1.51 mW less power. The block's interface is unchanged. The top is not signed off: one row is open (below). |
 
-The commits after `66a325a` up to {R11} change only documents and run records, which `make signoff` does not read.
+The commits after `66a325a` up to release 1.1 change only documents and run records, which `make signoff` does not read.
 
 ## Release 1.1
 
@@ -106,7 +106,7 @@ It runs the sign-off command's lock, design, bench, coverage and mutant checks o
 placement with its placement gate (unconstrained endpoints, names that match nothing, illegal macros, unconnected
 supplies), the equivalence proof of the placed tile, the early sign-off of both levels, the layout check of the placed
 tile, and the top's floorplan and placement with its layout check and a damaged copy that must fail it. From a fresh
-clone of `c507fcb` with an empty HOME its eleven steps passed in 11 min 30 s, beside a release build on the same machine.
+clone of `e6dea42` with an empty HOME its eleven steps passed in 9 min 56 s.
 
 The release flow is
 
