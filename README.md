@@ -22,7 +22,7 @@ commit, and `make signoff` rebuilds it from that commit alone.
 | 1.1 | `ba95f5a` | run 027, `make signoff` from a fresh clone of `66a325a` | Hold repair recovered at its cause (runs 025, 026): 3,219 hold-repair cells in all against 16,494, the tile's port budgets taken from the routed top, the top's chains regrouped by clock leaf, 1.51 mW less power. The block's interface is unchanged. The top is not signed off: one row is open (below). |
 
 The commits after `66a325a` up to `ba95f5a` change only documents and run records, which `make signoff` does not read. The
-commit after `ba95f5a` only names it here.
+commits after `ba95f5a` only name it here and name a run in the tools notes.
 
 ## Release 1.1
 
