@@ -6,3 +6,6 @@ simulate = $(SIMULATION) --threads $(SIMULATION_THREADS) --build-threads $(SIMUL
 # netlists, untimed on the kit's cell models
 # The models' specify blocks hold zero delays and timing checks only, so they are left out.
 simulate_gates = $(call simulate,$(1),-nospecify $(2),$(3),$(4))
+
+# from a random start of one module's registers: $(call simulate_from,DEFINES,FILES,BENCH,PLUSARGS,MODULE,START)
+simulate_from = $(call simulate,$(1),$(2),$(3),$(4)) --two-state=random:$(6) --two-state-module $(5)
