@@ -131,6 +131,45 @@ close-fault: $(cell_models)
 	elif grep -q '^BENCH FAIL' $(bench_dir)/fault/close.log; then echo "close fault: found"; \
 	else echo "close fault: not found, the run gave no verdict"; exit 1; fi
 
+# power-up from random starts of the design's registers
+# The RTL must pass from each start. A copy of the LMS sequencer that clears trim_strobe one
+# edge late must fail at edge 6, the first edge at which the Interface chapter has it low, from
+# the starts at which the strobe is high as the reset arrives.
+power_up_starts := 1 2 3 4 5 6
+late_trim_starts := 1 5
+late_trim_message := trim_strobe is high while the core logic is in reset (edge 6,
+
+# run: $(call bench_from,FILES,TEST,START,LOG)
+bench_from = mkdir -p $(dir $(4)); \
+	$(call simulate_from,,$(1),adccal_tb,+test=$(2),adccal,$(3)) > $(4) 2>&1; status=$$?; \
+	echo "bench $(2) from start $(3): exit $$status, $$(grep -h 'BENCH' $(4) | head -n 1)"; \
+	test $$status -eq 0 && tail -n 1 $(4) | grep -q '^BENCH PASS$$'
+
+.PHONY: power-up-starts late-trim-fault
+power-up-starts: $(cell_models)
+	@$(foreach start,$(power_up_starts),$(call bench_from,$(bench_files),config,$(start),$(bench_dir)/starts/config.$(start).log) &&) true
+
+late-trim-fault: $(cell_models)
+	mkdir -p $(bench_dir)/fault
+	patch -s -o - rtl/adccal_lms.sv tests/cases/late_trim_clear.patch > $(bench_dir)/fault/adccal_lms.sv
+	@for start in $(late_trim_starts); do \
+		log=$(bench_dir)/fault/late_trim.$$start.log; \
+		if ( $(call bench_from,$(patsubst rtl/adccal_lms.sv,$(bench_dir)/fault/adccal_lms.sv,$(bench_files)),config,$$start,$$log) ); \
+		then echo "late trim clear from start $$start: not found"; exit 1; \
+		elif grep -qF '$(late_trim_message)' $$log; then echo "late trim clear from start $$start: found at edge 6"; \
+		else echo "late trim clear from start $$start: not found at edge 6"; grep -h 'BENCH FAIL' $$log | head -3; exit 1; fi; \
+	done
+
+# the core reset path through the first edges of a sign-off run's gate-level simulation
+probe_gatesim ?= build/signoff/adccal/gatesim/final
+probe_start ?= seed3
+probe_out ?= build/reset_probe/adccal
+
+.PHONY: reset-probe
+reset-probe:
+	python3 scripts/reset_probe.py $(probe_gatesim) $(probe_out) --test config --start $(probe_start) \
+		$(if $(probe_root),--root $(probe_root)) $(if $(probe_tb),--tb $(probe_tb))
+
 # hold-repair cells of the routed levels, grouped by the paths that they pad
 census_dir ?= build/hold_census
 census_build ?= build

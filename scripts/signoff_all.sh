@@ -119,6 +119,14 @@ verdict_reset_sim() {
     fi
 }
 
+verdict_power_up() {
+    if need "$1" 6 '^bench config from start [0-9]+: exit 0, BENCH PASS' && need "$1" 2 '^late trim clear from start [0-9]+: found at edge 6'; then
+        echo "PASS: six random starts, and the late trim clear found at edge 6"
+    else
+        echo "FAIL: not every start passed, or the late trim clear was not found"
+    fi
+}
+
 verdict_routed_check() {
     if need "$1" 2 '^PASSED \(build/adccal(_tile)?/6_final.def\)'; then
         echo "PASS: both routed levels"
@@ -144,6 +152,7 @@ step vt_final 20 "make vt-final"
 step clock_report 30 "make clock-report"
 step scan_shift 30 "make scan-shift"
 step reset_sim 20 "make reset-sim"
+step power_up 20 "make power-up-starts late-trim-fault"
 step routed_check 20 "make adccal_tile-check-routed adccal-check-routed"
 
 echo | tee -a "$summary"

@@ -136,6 +136,7 @@ package adccal_bench_pkg;
     int safe_edge;
     bit blocked;
     int irq_quiet_from;
+    int irq_counted_from;
     int irq_legal_after;
 
 
@@ -552,7 +553,7 @@ package adccal_bench_pkg;
         int enabled;
         @(posedge bus.axi_clk);
         // a rise before both resets have cleared the irq flop after power-up is its start state
-        if (bus.irq === 1'b1 && irq_previous !== 1'b1 && bus.cycle >= 10) begin
+        if (bus.irq === 1'b1 && irq_previous !== 1'b1 && bus.cycle >= irq_counted_from) begin
           irq_rises++;
           irq_rise_edge.push_back(bus.cycle);
         end
@@ -1155,11 +1156,14 @@ package adccal_bench_pkg;
       logic [31:0] id;
       bus.rst_n = 0;
       bus.axi_rst_n = 0;
-      core_fall_edge = 0;
-      axi_fall_edge = 0;
+
+      // counted from the first edge that samples them, as a later reset is
+      core_fall_edge = bus.cycle + 1;
+      axi_fall_edge = bus.cycle + 1;
 
       // the irq flop starts unknown and is cleared once both resets pass their synchronizers
-      irq_quiet_from = 10;
+      irq_quiet_from = core_fall_edge + 10;
+      irq_counted_from = irq_quiet_from;
       repeat (24)
         @(negedge bus.clk);
       bus.rst_n = 1;
