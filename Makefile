@@ -230,3 +230,6 @@ signoff:
 
 # views for the integration of the block
 -include handoff.mk
+
+# proofs that two surviving mutants of the top change no output
+-include tools/mutant_proofs.mk

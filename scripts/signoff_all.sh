@@ -119,11 +119,12 @@ verdict_reset_sim() {
     fi
 }
 
-verdict_power_up() {
-    if need "$1" 6 '^bench config from start [0-9]+: exit 0, BENCH PASS' && need "$1" 2 '^late trim clear from start [0-9]+: found at edge 6'; then
-        echo "PASS: six random starts, and the late trim clear found at edge 6"
+verdict_bench_checks() {
+    if need "$1" 6 '^bench config from start [0-9]+: exit 0, BENCH PASS' && need "$1" 2 '^late trim clear from start [0-9]+: found at edge 6' \
+        && need "$1" 1 '^macro read fault: found$'; then
+        echo "PASS: six random starts, the late trim clear found at edge 6, the macro read fault found"
     else
-        echo "FAIL: not every start passed, or the late trim clear was not found"
+        echo "FAIL: not every start passed, or a fault was not found"
     fi
 }
 
@@ -152,7 +153,7 @@ step vt_final 20 "make vt-final"
 step clock_report 30 "make clock-report"
 step scan_shift 30 "make scan-shift"
 step reset_sim 20 "make reset-sim"
-step power_up 20 "make power-up-starts late-trim-fault"
+step bench_checks 20 "make power-up-starts late-trim-fault macro-read-fault"
 step routed_check 20 "make adccal_tile-check-routed adccal-check-routed"
 
 echo | tee -a "$summary"
