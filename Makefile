@@ -231,5 +231,5 @@ signoff:
 # views for the integration of the block
 -include handoff.mk
 
-# proofs that two surviving mutants of the top change no output
+# proof jobs for the two surviving mutants of the top, both undecided (run 028)
 -include tools/mutant_proofs.mk
