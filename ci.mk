@@ -3,7 +3,7 @@ include tools/equiv.mk
 # the bench, its mutants and, from the RTL freeze on, coverage
 CI_FUNCTION_CHECKS := lock,design,bench,mutants,coverage
 
-CI_STEPS := top_function tile_function bench_faults capture_invariant tile_place tile_equiv tile_early top_early tile_check \
+CI_STEPS := top_function tile_function bench_faults invariants tile_place tile_equiv tile_early top_early tile_check \
 	top_floorplan top_place top_check top_check_fault
 
 # sign-off run: $(call ci_signoff,CONFIG,OPTIONS,OUT)
@@ -22,8 +22,8 @@ ci-tile_function:
 # power-up from random starts, and the bench's own checks on their faults
 ci-bench_faults: power-up-starts late-trim-fault macro-read-fault close-fault
 
-# the invariant behind a surviving mutant of the top, and its fault
-ci-capture_invariant: capture-wait-invariant capture-wait-invariant-fault
+# the invariants behind the top's surviving mutants, and their faults
+ci-invariants: invariants invariants-fault
 
 # tile through placement, stopped by the placement gate, and its proof
 ci-tile_place: ci-place

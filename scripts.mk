@@ -170,34 +170,47 @@ late-trim-fault: $(cell_models)
 		else echo "late trim clear from start $$start: not found at edge 6"; grep -h 'BENCH FAIL' $$log | head -3; exit 1; fi; \
 	done
 
-# invariant behind mutant 101 of the top, proved from reset by SymbiYosys on the proof scope
+# invariants behind the top's two surviving mutants, proved from reset by SymbiYosys on the
+# proof scope, each with a fault that must fail it
 invariant_dir := build/capture_invariant
 invariant_rtl := rtl/adccal_pkg.sv rtl/adccal_sync.sv rtl/adccal_clock_gate.sv rtl/adccal_capture.sv \
 	rtl/adccal_regs.sv rtl/adccal_axi.sv
-invariant_files = scripts/formal_cells.v $(1) scripts/capture_read_scope.sv scripts/capture_wait_invariant.sv
+invariant_names := capture_wait read_pending
 
-# job: $(call invariant_job,FILES)
+invariant_rtl.capture_wait := $(invariant_rtl)
+invariant_options.capture_wait :=
+invariant_fault.capture_wait := rtl/adccal_capture.sv tests/cases/capture_keeps_read.patch
+
+invariant_rtl.read_pending := $(invariant_rtl) rtl/adccal_sram_256x128.sv
+invariant_options.read_pending := -G MACRO3=1
+invariant_fault.read_pending := rtl/adccal_sram_256x128.sv tests/cases/read_pending_low.patch
+
+invariant_files = scripts/formal_cells.v $(2) scripts/capture_read_scope.sv scripts/$(1)_invariant.sv
+
+# job: $(call invariant_job,NAME,RTL)
 invariant_job = printf '%s\n' '[options]' 'mode prove' 'multiclock on' '' '[engines]' 'abc pdr' '' '[script]' \
-	'read_verilog formal_cells.v' \
-	'read_slang $(notdir $(filter %.sv,$(call invariant_files,$(1)))) --top adccal_capture_read_scope' \
-	'prep -top adccal_capture_read_scope -flatten' '' '[files]' $(abspath $(call invariant_files,$(1)))
+	'read_verilog -formal formal_cells.v' \
+	'read_slang $(invariant_options.$(1)) $(notdir $(filter %.sv,$(call invariant_files,$(1),$(2)))) --top adccal_capture_read_scope' \
+	'prep -top adccal_capture_read_scope -flatten' '' '[files]' $(abspath $(call invariant_files,$(1),$(2)))
 
-# run: $(call invariant_run,NAME,FILES,VERDICT)
-invariant_run = mkdir -p $(invariant_dir); $(call invariant_job,$(2)) > $(invariant_dir)/$(1).sby; \
-	start=$$(date +%s); timeout 1200 sby -f -d $(invariant_dir)/$(1) $(invariant_dir)/$(1).sby > $(invariant_dir)/$(1).log 2>&1; \
-	status=$$?; grep -h 'summary: engine_0\|failed assertion\|DONE' $(invariant_dir)/$(1).log | sed 's/^SBY [0-9:]* \[[^]]*\] //'; \
-	echo "capture-wait invariant $(1): exit $$status, $$(( $$(date +%s) - start )) s"; \
-	grep -q 'DONE ($(3), rc=' $(invariant_dir)/$(1).log
+# run: $(call invariant_run,NAME,JOB,RTL,VERDICT)
+invariant_run = mkdir -p $(invariant_dir); $(call invariant_job,$(1),$(3)) > $(invariant_dir)/$(2).sby; \
+	start=$$(date +%s); timeout 1200 sby -f -d $(invariant_dir)/$(2) $(invariant_dir)/$(2).sby > $(invariant_dir)/$(2).log 2>&1; \
+	status=$$?; grep -h 'summary: engine_0\|failed assertion\|DONE' $(invariant_dir)/$(2).log | sed 's/^SBY [0-9:]* \[[^]]*\] //'; \
+	echo "$(1) invariant $(2): exit $$status, $$(( $$(date +%s) - start )) s"; \
+	grep -q 'DONE ($(4), rc=' $(invariant_dir)/$(2).log
 
-.PHONY: capture-wait-invariant capture-wait-invariant-fault
-capture-wait-invariant:
-	@$(call invariant_run,proof,$(invariant_rtl),PASS)
+.PHONY: invariants invariants-fault $(addprefix invariant-,$(invariant_names)) $(addprefix invariant-fault-,$(invariant_names))
+invariants: $(addprefix invariant-,$(invariant_names))
+invariants-fault: $(addprefix invariant-fault-,$(invariant_names))
 
-# a capture unit whose read survives an AXI reset must fail it
-capture-wait-invariant-fault:
-	mkdir -p $(invariant_dir)/fault_rtl
-	patch -s -o - rtl/adccal_capture.sv tests/cases/capture_keeps_read.patch > $(invariant_dir)/fault_rtl/adccal_capture.sv
-	@$(call invariant_run,fault,$(patsubst rtl/adccal_capture.sv,$(invariant_dir)/fault_rtl/adccal_capture.sv,$(invariant_rtl)),FAIL)
+$(addprefix invariant-,$(invariant_names)): invariant-%:
+	@$(call invariant_run,$*,$*_proof,$(invariant_rtl.$*),PASS)
+
+$(addprefix invariant-fault-,$(invariant_names)): invariant-fault-%:
+	mkdir -p $(invariant_dir)/$*_fault_rtl
+	patch -s -o - $(invariant_fault.$*) > $(invariant_dir)/$*_fault_rtl/$(notdir $(firstword $(invariant_fault.$*)))
+	@$(call invariant_run,$*,$*_fault,$(patsubst $(firstword $(invariant_fault.$*)),$(invariant_dir)/$*_fault_rtl/$(notdir $(firstword $(invariant_fault.$*))),$(invariant_rtl.$*)),FAIL)
 
 # the core reset path through the first edges of a sign-off run's gate-level simulation
 probe_gatesim ?= build/signoff/adccal/gatesim/final

@@ -1,5 +1,5 @@
-Run 028: the power-up reset in the testbench
-============================================
+Run 028: the power-up reset in the testbench, and the top's two surviving mutants
+=================================================================================
 
 Release 1.1's top failed its gate-level simulation from the third random start (run 027). The testbench set
 ``core_fall_edge`` and ``axi_fall_edge`` to 0 at power-up, while ``rst_n`` and ``axi_rst_n``, low from time 0, are
@@ -148,6 +148,89 @@ Gate-level simulation
    adccal       PASS  gatesim      24 of 24 items passed, 390 s
 
 The row ``adccal:gatesim:final/test=*`` is taken out of ``signoff/pending``, which is now empty.
+
+The two surviving mutants
+-------------------------
+
+Two mutants of the top had survived since release 1.0, each argued in run 022 to change no output. Each removes one
+of two guards. Neither was settled by an equivalence proof, and both stay survivors of the sign-off check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - Figure
+     - Before (run 027)
+     - After (this run, ``--only bench,gatesim,mutants,coverage``)
+   * - Tile mutants, all and control
+     - 30 of 30, 20 of 20
+     - 30 of 30, 20 of 20
+   * - Top mutants, all and control
+     - 29 of 30, 19 of 20
+     - 29 of 30, 19 of 20 (survivors 11 and 101)
+   * - Coverage, lines and branches
+     - tile 100 / 100%, top 99.71 / 99.28%
+     - tile 100 / 100%, top 99.71 / 99.28%
+
+Mutant 11, ``u_capture3.read_pending`` stuck at 1, makes the read register of capture macro 3 load on every edge. The
+Specification chapter (Memories) has every macro's read data registered in the cycle after a read, and only then. The
+new checker ``tb/adccal_macro_checker.sv``, bound into both wrapper modules and listed among the bench files of both
+levels, fails a run when a wrapper's read data changes on an edge that follows no read. The RTL passes all twelve runs,
+and a copy with the mutant in every capture wrapper fails the ``capture`` and ``meet`` runs in the simulator (``make
+macro-read-fault``)::
+
+   BENCH FAIL adccal_tb.dut.u_capture0.read_check: read data changed on an edge that follows no read
+   macro read fault: found
+
+The sign-off check still reports the mutant as a survivor. Its mutant runs simulate a flattened copy of the top in
+which the wrapper modules, and the wrappers' registers by name, are gone, so the bound checker has no instance there.
+No port of the top differs under the mutant, so no test through the ports can catch it.
+
+Mutant 101, ``u_regs.capture_wait`` stuck at 1 in ``capture_wait & capture_read_done``, changes nothing that the bench
+can see.
+
+Both need a proof. The smallest scope found on which the claims hold is ``scripts/capture_read_scope.sv``: the two
+reset synchronizers and the core reset flops, the AXI slave, the register block and the capture unit, wired as in
+``rtl/adccal.sv``, with every other input free, and for mutant 11 the wrapper of macro 3 with its macro as a black box
+whose read data is free. ``axi_clk`` is made inside it from ``clk`` by a clock gate, with its rising edges on every
+other edge of ``clk`` at either phase, as the Interface chapter (Clocks and resets) gives. In scratch runs on copies of
+the scope, which are not kept, the invariant of mutant 101 below failed without the AXI slave (step 37) and with
+``axi_clk`` free (step 52). The slave is what keeps a second capture read from being sent, and with a free ``axi_clk``
+an AXI reset can be shorter than one core cycle.
+
+The equivalence checker was run in its mode that starts from reset (``make mutant-proofs``, jobs and excerpts under
+``tools/mutant_proofs/``) on that scope. It found no difference and no proof for either mutant, and ended undecided,
+which is no proof::
+
+   mutant 11:  exit 2 after 1191 s, INCONCLUSIVE: budget-exhausted, no-proof
+   mutant 101: exit 2 after 718 s, INCONCLUSIVE: no-proof
+
+Scratch runs, not kept, with other settings for registers without a reset (coupled, chosen after reset) and with clock
+gates read as enables, with budgets of 600 to 1500 s, also ended undecided. The same jobs on wrong candidates
+(``read_pending`` stuck at 0, and ``capture_read_done`` stuck at 1 in the same expression) end as not equivalent, at
+``s_axi_rdata[7]`` and ``s_axi_rvalid`` (``make mutant-proofs-fault``).
+
+The invariant on which each argument of run 022 rests is proved from reset on the same scope by SymbiYosys with the PDR
+engine (``make invariants``, 8 to 35 s each), and each fails on a fault (``make invariants-fault``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 40
+
+   * - Mutant
+     - Invariant
+     - Fault, failed at
+   * - 11
+     - whenever the capture unit takes macro 3's word, the wrapper's read register loaded on the edge before
+     - ``read_pending`` stuck at 0 (``tests/cases/read_pending_low.patch``), step 43
+   * - 101
+     - ``capture_read_done`` never rises while ``capture_wait`` is low
+     - a capture unit whose read in flight survives an AXI reset (``tests/cases/capture_keeps_read.patch``), step 45
+
+Under the first, the capture unit takes the same word whether the register loads on every edge or only after a read,
+because the macro's output is the same in both. Under the second, ``capture_wait & capture_read_done`` equals
+``capture_read_done`` in every reachable state. So neither mutant changes an output. These proofs are an open tool's on
+invariants, not the equivalence proofs that the release asks for, so both mutants stay listed as open.
 
 Noticed and left alone
 ----------------------

@@ -128,12 +128,12 @@ verdict_bench_checks() {
     fi
 }
 
-verdict_capture_invariant() {
-    if need "$1" 1 '^capture-wait invariant proof: exit 0,' && need "$1" 1 '^capture-wait invariant fault: exit 2,' \
-        && need "$1" 1 '^DONE \(PASS, rc=0\)' && need "$1" 1 '^DONE \(FAIL, rc=2\)'; then
-        echo "PASS: proved from reset, and failed on the capture unit that keeps its read"
+verdict_invariants() {
+    if need "$1" 2 '^[a-z_]+ invariant [a-z_]+_proof: exit 0,' && need "$1" 2 '^[a-z_]+ invariant [a-z_]+_fault: exit 2,' \
+        && need "$1" 2 '^DONE \(PASS, rc=0\)' && need "$1" 2 '^DONE \(FAIL, rc=2\)'; then
+        echo "PASS: both invariants proved from reset, and both failed on their faults"
     else
-        echo "FAIL: no proof, or the fault was not found"
+        echo "FAIL: a proof missing, or a fault not found"
     fi
 }
 
@@ -163,7 +163,7 @@ step clock_report 30 "make clock-report"
 step scan_shift 30 "make scan-shift"
 step reset_sim 20 "make reset-sim"
 step bench_checks 20 "make power-up-starts late-trim-fault macro-read-fault"
-step capture_invariant 30 "make capture-wait-invariant capture-wait-invariant-fault"
+step invariants 30 "make invariants invariants-fault"
 step routed_check 20 "make adccal_tile-check-routed adccal-check-routed"
 
 echo | tee -a "$summary"
