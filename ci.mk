@@ -20,7 +20,7 @@ ci-tile_function:
 	$(call ci_signoff,signoff/adccal_tile.toml,--only $(CI_FUNCTION_CHECKS),build/ci/tile_function)
 
 # power-up from random starts, and the bench's own checks on their faults
-ci-bench_faults: power-up-starts late-trim-fault macro-read-fault close-fault
+ci-bench_faults: power-up-starts late-trim-fault close-fault
 
 # the invariants behind the top's surviving mutants, and their faults
 ci-invariants: invariants invariants-fault

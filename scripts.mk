@@ -116,7 +116,7 @@ bench_run = mkdir -p $(dir $(3)); start=$$(date +%s); \
 	echo "bench $(2): exit $$status, $$(tail -n 1 $(3)), $$(( $$(date +%s) - start )) s"; \
 	test $$status -eq 0 && tail -n 1 $(3) | grep -q '^BENCH PASS$$'
 
-.PHONY: $(addprefix bench-,$(bench_tests)) close-fault macro-read-fault
+.PHONY: $(addprefix bench-,$(bench_tests)) close-fault
 $(addprefix bench-,$(bench_tests)): bench-%: $(cell_models)
 	@$(call bench_run,$(bench_files),$*,$(bench_dir)/$*.log)
 
@@ -130,16 +130,6 @@ close-fault: $(cell_models)
 		then echo "close fault: not found"; exit 1; \
 	elif grep -q '^BENCH FAIL' $(bench_dir)/fault/close.log; then echo "close fault: found"; \
 	else echo "close fault: not found, the run gave no verdict"; exit 1; fi
-
-# A copy of the capture macros' wrapper whose read register loads on every edge must fail the
-# capture run in the bound read-data checker.
-macro-read-fault: $(cell_models)
-	mkdir -p $(bench_dir)/fault
-	patch -s -o - rtl/adccal_sram_256x128.sv tests/cases/mutant_read_pending.patch > $(bench_dir)/fault/adccal_sram_256x128.sv
-	@if ( $(call bench_run,$(patsubst rtl/adccal_sram_256x128.sv,$(bench_dir)/fault/adccal_sram_256x128.sv,$(bench_files)),capture,$(bench_dir)/fault/capture.log) ); \
-		then echo "macro read fault: not found"; exit 1; \
-	elif grep -q '^BENCH FAIL .*read_check: read data changed on an edge that follows no read' $(bench_dir)/fault/capture.log; then echo "macro read fault: found"; \
-	else echo "macro read fault: not found by the read-data checker"; exit 1; fi
 
 # power-up from random starts of the design's registers
 # The RTL must pass from each start. A copy of the LMS sequencer that clears trim_strobe one

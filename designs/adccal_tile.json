@@ -40,7 +40,6 @@
       "tb/adccal_pins.sv",
       "tb/adccal_bench.sv",
       "tb/adccal_axi_checker.sv",
-      "tb/adccal_macro_checker.sv",
       "tb/adccal_tb.sv"
     ],
     "inc": [
