@@ -49,8 +49,9 @@ Either reset may be asserted alone while the other domain runs:
   walk is cancelled. Calibration, the registers and the trim port go on undisturbed.
 
 The Interface chapter (Clocks and resets) lists every output under each reset alone. The testbench applies each reset
-alone in mid-traffic with an access in the first cycle after it ends, and both together from power-up. Overlapping
-resets released in either order are not simulated.
+alone in mid-traffic with an access in the first cycle after it ends, and both together from power-up. It counts every
+reset, the one at power-up included, from the first edge that samples it, and judges each output from the edge that
+the Interface chapter gives. Overlapping resets released in either order are not simulated.
 
 Power
 -----
@@ -260,7 +261,8 @@ has passed on the same layouts. It fails when a view is missing or one of its ch
 run of the present layout of each level is found. ``MANIFEST`` gives each file's sha256 and size, the commit and whether
 the tree was clean, and the sign-off run of each level that the views come from. ``make handoff-faults`` shows each of
 the target's checks failing on a bad input. ``HANDOFF_ALLOW_UNSIGNED=1`` writes the manifest without a passing run and
-says so in it. Release 1.1's views were written that way, because its top is not signed off (README, Release 1.1).
+says so in it. Release 1.1's views were written that way, because its top was not signed off. Release 1.2's were
+written without it (run 029).
 
 .. list-table::
    :header-rows: 1

@@ -628,8 +628,8 @@ that involves the macros is an estimate.
      - 0 (run 027)
      - 0 (run 027)
    * - Verdict
-     - SIGNOFF PASS (run 027)
-     - SIGNOFF OPEN on the testbench's row (run 027)
+     - SIGNOFF PASS (runs 027, 029)
+     - SIGNOFF PASS (run 029); SIGNOFF OPEN on the testbench's power-up row in run 027
 
 Release 1.0 gave +28.3 and +68.9 ps of setup and +8.1 and +2.9 ps of hold (runs 020, 021) with 981 and 8,646 hold
 cells. The top's hold repair keeps 15 ps of setup at SS, because its hold cells on the crossings from ``axi_clk`` into

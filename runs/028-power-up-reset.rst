@@ -161,7 +161,7 @@ of two guards. Neither was settled by an equivalence proof, and both stay surviv
 
    * - Figure
      - Before (run 027)
-     - After (this run, ``--only bench,gatesim,mutants,coverage``)
+     - After (run 029)
    * - Tile mutants, all and control
      - 30 of 30, 20 of 20
      - 30 of 30, 20 of 20
@@ -173,18 +173,18 @@ of two guards. Neither was settled by an equivalence proof, and both stay surviv
      - tile 100 / 100%, top 99.71 / 99.28%
 
 Mutant 11, ``u_capture3.read_pending`` stuck at 1, makes the read register of capture macro 3 load on every edge. The
-Specification chapter (Memories) has every macro's read data registered in the cycle after a read, and only then. The
-new checker ``tb/adccal_macro_checker.sv``, bound into both wrapper modules and listed among the bench files of both
-levels, fails a run when a wrapper's read data changes on an edge that follows no read. The RTL passes all twelve runs,
-and a copy with the mutant in every capture wrapper fails the ``capture`` and ``meet`` runs in the simulator (``make
-macro-read-fault``)::
+Specification chapter (Memories) has every macro's read data registered in the cycle after a read, and only then, so a
+checker bound into both wrapper modules, which failed a run when a wrapper's read data changed on an edge that followed
+no read, was tried. The RTL passed all twelve runs with it, and a copy with the mutant in every capture wrapper failed
+the ``capture`` and ``meet`` runs in the simulator::
 
    BENCH FAIL adccal_tb.dut.u_capture0.read_check: read data changed on an edge that follows no read
-   macro read fault: found
 
-The sign-off check still reports the mutant as a survivor. Its mutant runs simulate a flattened copy of the top in
-which the wrapper modules, and the wrappers' registers by name, are gone, so the bound checker has no instance there.
-No port of the top differs under the mutant, so no test through the ports can catch it.
+The sign-off check still reported the mutant as a survivor, because its mutant runs simulate a flattened copy of the top
+in which the wrapper modules, and the wrappers' registers by name, are gone, so the checker had no instance there. Its
+design check then failed the bench for reaching inside the design (``bench/inside``, at the two ``bind`` lines), so the
+checker was taken out again (commit ``311c9d7``). No port of the top differs under the mutant, so no test through the
+ports can catch it.
 
 Mutant 101, ``u_regs.capture_wait`` stuck at 1 in ``capture_wait & capture_read_done``, changes nothing that the bench
 can see.
@@ -230,7 +230,7 @@ engine (``make invariants``, 8 to 35 s each), and each fails on a fault (``make 
 Under the first, the capture unit takes the same word whether the register loads on every edge or only after a read,
 because the macro's output is the same in both. Under the second, ``capture_wait & capture_read_done`` equals
 ``capture_read_done`` in every reachable state. So neither mutant changes an output. These proofs are an open tool's on
-invariants, not the equivalence proofs that the release asks for, so both mutants stay listed as open.
+invariants, not equivalence proofs, so both mutants stay listed as open.
 
 Noticed and left alone
 ----------------------

@@ -31,3 +31,6 @@ run,date,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2,n
 026,2026-12-20,adccal,sign-off,7.6,0,5.1,4,0,6076,"trial, the layout of c507fcb: whole run, every check but gatesim (the testbench row) passes; flat SS setup -1.9 ps, fixed by keeping 15 ps of setup in hold repair"
 027,2026-12-20,adccal_tile,sign-off,25.4,0,3.5,0,0,3224,"make signoff from a fresh clone of 66a325a: SIGNOFF PASS, 114 hold cells"
 027,2026-12-20,adccal,sign-off,65.3,0,1.6,4,0,6076,"make signoff from a fresh clone of 66a325a: SIGNOFF OPEN on the testbench's power-up row, 2,307 hold cells, 128.16 mW, 39 min 10 s in all"
+028,2026-12-20,adccal,sign-off,65.3,0,1.6,4,0,6076,"testbench counts the power-up reset from edge 1; --only bench,gatesim: 24 of 24 at both levels; mutants 11 and 101 still survive, invariants proved"
+029,2026-12-20,adccal_tile,sign-off,25.4,0,3.5,0,0,3224,"make signoff from a fresh clone of 311c9d7: SIGNOFF PASS, layout equal to run 027's; --release PASS"
+029,2026-12-20,adccal,sign-off,65.3,0,1.6,4,0,6076,"make signoff from a fresh clone of 311c9d7: SIGNOFF PASS, every step passed, 53 min 33 s in all; layout equal to run 027's"
