@@ -14,7 +14,7 @@ foreach macro $macros {
     read_liberty [kit_macro_lib $macro]
 }
 foreach hard $hard_blocks {
-    read_liberty build/$hard/${hard}_ss.lib
+    read_liberty [block_dir $hard]/${hard}_ss.lib
 }
 read_lef [concat $kit_tech_lef [kit_cell_lefs $vts]]
 set_dont_use $kit_synthesis_dont_use
