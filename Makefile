@@ -12,6 +12,20 @@ early_out.adccal_tile := build/signoff_early_tile
 early_out.adccal := build/signoff_early_top
 views.adccal := build/adccal_tile/adccal_tile.lef build/adccal_tile/adccal_tile_ss.lib build/adccal_tile/adccal_tile_tt.lib build/adccal_tile/adccal_tile_ff.lib
 
+# The 1.2 GHz grade: a level of its own for the tile and the top, with the same design names
+# and constraints. Its tile is the base tile; its top is built from the ECO revision's sources.
+GRADE_LEVELS := adccal_tile_1200 adccal_1200
+grade_build := build/grade_1200
+design.adccal_tile_1200 := adccal_tile
+design.adccal_1200 := adccal
+grade_sdc.adccal_tile_1200 := constraints/grade_1200.sdc
+grade_sdc.adccal_1200 := constraints/grade_1200.sdc
+design_json.adccal_tile_1200 := $(grade_build)/adccal_tile.json
+design_json.adccal_1200 := $(grade_build)/design.json
+early_out.adccal_tile_1200 := build/signoff_early_tile_1200
+early_out.adccal_1200 := build/signoff_early_top_1200
+views.adccal_1200 := build/adccal_tile_1200/adccal_tile.lef build/adccal_tile_1200/adccal_tile_ss.lib build/adccal_tile_1200/adccal_tile_tt.lib build/adccal_tile_1200/adccal_tile_ff.lib
+
 # The top comes in two revisions: the base, and the ECO that adds the capture-done interrupt in
 # metal. REVISION picks the one that the project's scripts judge, HANDOFF_REVISION the one that
 # is handed off.
@@ -40,11 +54,12 @@ REPAIR_CORNERS := SS FF
 kit_query = $(shell printf '%s\n' 'source flow/lib/kit.tcl' 'source flow/$(1)/setup.tcl' 'puts $(2)' | tclsh)
 
 # LEF and GDS files that the stream reads
-stream_lefs = $(call kit_query,$(1),[concat $$kit_tech_lef [kit_cell_lefs $$vts] [lmap name $$macros {kit_macro_lef $$name}] [lmap name $$hard_blocks {file normalize build/$$name/$$name.lef}]])
+stream_lefs = $(call kit_query,$(1),[concat $$kit_tech_lef [kit_cell_lefs $$vts] [lmap name $$macros {kit_macro_lef $$name}] [lmap name $$hard_blocks {file normalize [block_dir $$name]/$$name.lef}]])
 stream_gds = $(call kit_query,$(1),[kit_cell_gds $$vts])
 
 # the tile's GDS goes into the top's
 gds_blocks.adccal := build/adccal_tile/6_final.gds
+gds_blocks.adccal_1200 := build/adccal_tile_1200/6_final.gds
 
 rtl_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1) 2>/dev/null)
 
@@ -59,13 +74,14 @@ endef
 common_scripts := flow/lib/kit.tcl flow/lib/query.tcl flow/lib/open.tcl
 
 define level_rules
+design.$(1) ?= $(1)
 $(1)_rtl = $$(call rtl_files,$$(design_json.$(1)))
-$(1)_setup := flow/$(1)/setup.tcl $(common_scripts) constraints/$(1).func.sdc $(wildcard constraints/$(1).margins.sdc)
+$(1)_setup := flow/$(1)/setup.tcl $(common_scripts) $$(grade_sdc.$(1)) constraints/$$(design.$(1)).func.sdc $$(wildcard constraints/$$(design.$(1)).margins.sdc)
 
 # synthesis, with hardened blocks as boxes timed by their views
 # The stamp holds the list of RTL files, not the design file, whose bench entries do not
 # change the netlist.
-build/$(1)/1_synth.stamp: $$(views.$(1)) FORCE
+build/$(1)/1_synth.stamp: $$(views.$(1)) $$(filter $(grade_build)/%,$$(design_json.$(1))) FORCE
 	$$(call stamp,$$($(1)_rtl) $$(views.$(1)) tools/synth.tcl $$($(1)_setup),$$(SYNTHESIS) $$(THREADS) $$(TOOL_VERSIONS) $$($(1)_rtl))
 build/$(1)/1_synth.v: build/$(1)/1_synth.stamp
 	$$(SYNTHESIS) $(1) $$@ build/$(1)/synth $$(THREADS) $$($(1)_rtl) > build/$(1)/1_synth.log 2>&1 \
@@ -178,7 +194,7 @@ $(1)-early: build/$(1)/3_place.odb
 	signoff run signoff/$(1).toml --early build/$(1)/3_place.def --out $$(early_out.$(1))
 endef
 
-$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+$(foreach level,$(LEVELS) $(GRADE_LEVELS),$(eval $(call level_rules,$(level))))
 
 # The gate that CI runs on every landing: the tile through placement, stopped by an
 # unconstrained endpoint, a name in the constraints that matches nothing, an illegal macro
@@ -235,6 +251,9 @@ signoff:
 
 # the ECO revision of the top
 -include eco.mk
+
+# the 1.2 GHz grade
+-include grade.mk
 
 # continuous integration and equivalence
 -include ci.mk

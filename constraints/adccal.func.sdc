@@ -1,7 +1,13 @@
 set_units -time ps -capacitance fF
 
+# speed grade
+# The block comes in a 1.125 GHz and a 1.2 GHz grade. The grade's flow and sign-off set
+# ::grade ahead of these constraints; without it they are the 1.125 GHz grade's.
+if {![info exists ::grade]} { set ::grade 1125 }
+set period [dict get {1125 888.8 1200 833.3} $::grade]
+
 # clk
-create_clock -name clk -period 888.8 [get_ports clk]
+create_clock -name clk -period $period [get_ports clk]
 
 # axi_clk
 # axi_clk is clk divided by two outside the block and edge-aligned with it at the pins,
@@ -67,7 +73,7 @@ set_output_delay {*}$axi -min 0 $axi_outputs
 # resets
 # rst_n and axi_rst_n are asynchronous and each passes a two-stage synchronizer, so only
 # the wire to the first stage is bounded, to one core cycle.
-set_max_delay 888.8 -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
+set_max_delay $period -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
 set_false_path -hold -from [get_ports {rst_n axi_rst_n}]
 
 # scan ports

@@ -1,5 +1,9 @@
 set_units -time ps -capacitance fF
 
+# speed grade, for the core cycle that bounds the reset wires
+if {![info exists ::grade]} { set ::grade 1125 }
+set period [dict get {1125 888.8 1200 833.3} $::grade]
+
 # scan clock on both clock pins
 create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name axi_clk -period 10000 [get_ports axi_clk]
@@ -60,5 +64,5 @@ set_output_delay {*}$axi -min 0 $axi_outputs
 # resets
 # rst_n and axi_rst_n are asynchronous and each passes a two-stage synchronizer, so only
 # the wire to the first stage is bounded, to one core cycle.
-set_max_delay 888.8 -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
+set_max_delay $period -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
 set_false_path -hold -from [get_ports {rst_n axi_rst_n}]

@@ -1,7 +1,13 @@
 set_units -time ps -capacitance fF
 
+# speed grade
+# The block comes in a 1.125 GHz and a 1.2 GHz grade. The grade's flow and sign-off set
+# ::grade ahead of these constraints; without it they are the 1.125 GHz grade's.
+if {![info exists ::grade]} { set ::grade 1125 }
+set period [dict get {1125 888.8 1200 833.3} $::grade]
+
 # clk
-create_clock -name clk -period 888.8 [get_ports clk]
+create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 

@@ -10,7 +10,7 @@ read_lef $kit_tech_lef
 foreach lef [kit_cell_lefs $vts] { read_lef $lef }
 foreach macro $macros { read_lef [kit_macro_lef $macro] }
 foreach hard $hard_blocks {
-    if {[file exists build/$hard/$hard.lef]} { read_lef build/$hard/$hard.lef }
+    if {[file exists [block_dir $hard]/$hard.lef]} { read_lef [block_dir $hard]/$hard.lef }
 }
 read_def $def
 

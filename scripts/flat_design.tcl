@@ -34,6 +34,7 @@ foreach tile $tiles { read_spef -path [get_full_name $tile] $env(TILE_SPEF) }
 # The constraints set port loads, which the timer takes only once the top's parasitics are
 # read again.
 set sdc [expr {[info exists env(SDC)] ? $env(SDC) : $sdc_func}]
+if {[info exists env(GRADE)]} { set ::grade $env(GRADE) }
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]

@@ -1,3 +1,4 @@
+# The top's settings that both grades and both revisions share
 # The core and AXI clocks are one source, divided by two outside the block and edge-aligned
 # at the pins.
 related_clocks = [["clk", "axi_clk"]]
@@ -9,20 +10,6 @@ model = ["model/fakeram_256x64.sv"]
 [[macro]]
 name = "fakeram_256x128"
 model = ["model/fakeram_256x128.sv"]
-
-[[macro]]
-name = "adccal_tile"
-lef = "build/adccal_tile/adccal_tile.lef"
-gds = "build/adccal_tile/6_final.gds"
-lib = { slow = "build/adccal_tile/adccal_tile_ss.lib", typical = "build/adccal_tile/adccal_tile_tt.lib", fast = "build/adccal_tile/adccal_tile_ff.lib" }
-
-[[mode]]
-name = "func"
-sdc = ["constraints/adccal.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/adccal.shift.sdc"]
 
 # The chains do not shift in func, so the scan pins carry nothing that the chip waits for
 # within a core cycle there, and get a short outside share.

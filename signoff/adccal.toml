@@ -1,5 +1,5 @@
 # base revision of the top
-include = ["signoff/adccal.limits.toml", "signoff/adccal.common.toml"]
+include = ["signoff/adccal.limits.toml", "signoff/adccal.common.toml", "signoff/adccal.1125.toml"]
 design = "design.json"
 
 [files]

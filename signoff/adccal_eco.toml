@@ -1,5 +1,5 @@
 # ECO revision of the top: the capture-done interrupt, made in metal on the base's routed top
-include = ["signoff/adccal.limits.toml", "signoff/adccal.common.toml"]
+include = ["signoff/adccal.limits.toml", "signoff/adccal.common.toml", "signoff/adccal.1125.toml"]
 design = "build/eco/design.json"
 
 [files]

@@ -62,3 +62,9 @@ set kit_scan_twins {
     DFFHQNx2 SDFHx2
     DFFHQNx3 SDFHx3
 }
+
+# build folder of a hardened block: its own level's, unless the setup names another
+proc block_dir {name} {
+    if {[info exists ::hard_block_dirs] && [dict exists $::hard_block_dirs $name]} { return [dict get $::hard_block_dirs $name] }
+    return build/$name
+}

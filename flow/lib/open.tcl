@@ -10,7 +10,7 @@ source flow/$level/setup.tcl
 read_lef $kit_tech_lef
 foreach lef [kit_cell_lefs $vts] { read_lef $lef }
 foreach macro $macros { read_lef [kit_macro_lef $macro] }
-foreach hard $hard_blocks { read_lef build/$hard/$hard.lef }
+foreach hard $hard_blocks { read_lef [block_dir $hard]/$hard.lef }
 
 # With several corners each gets its own libraries. The memories have a typical view only,
 # which then serves every corner.
@@ -20,7 +20,7 @@ foreach corner_name $corners {
     if {[llength $corners] > 1} { set corner_option [list -corner [string tolower $corner_name]] }
     foreach lib [kit_libs $vts $corner_name] { read_liberty {*}$corner_option $lib }
     foreach macro $macros { read_liberty {*}$corner_option [kit_macro_lib $macro] }
-    foreach hard $hard_blocks { read_liberty {*}$corner_option build/$hard/${hard}_[string tolower $corner_name].lib }
+    foreach hard $hard_blocks { read_liberty {*}$corner_option [block_dir $hard]/${hard}_[string tolower $corner_name].lib }
 }
 
 # The flow's own margins follow the mode's constraints; sign-off reads only the latter.

@@ -5,7 +5,7 @@ set build $env(BUILD)
 read_lef $kit_tech_lef
 foreach lef [kit_cell_lefs $vts] { read_lef $lef }
 foreach macro $macros { read_lef [kit_macro_lef $macro] }
-foreach hard $hard_blocks { read_lef build/$hard/$hard.lef }
+foreach hard $hard_blocks { read_lef [block_dir $hard]/$hard.lef }
 read_def [expr {[info exists env(DEF)] ? $env(DEF) : "$build/5_grt.def"}]
 
 # The grid hides the cells, so the supplies are left out. Cells are drawn only where they

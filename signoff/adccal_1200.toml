@@ -1,0 +1,29 @@
+# 1.2 GHz grade of the top, built from the ECO revision's sources
+include = ["signoff/adccal_1200.limits.toml", "signoff/adccal.common.toml"]
+design = "build/grade_1200/design.json"
+
+[files]
+synth = "build/adccal_1200/1_synth.v"
+def = "build/adccal_1200/6_final.def"
+gds = "build/adccal_1200/6_final.gds"
+
+[[macro]]
+name = "adccal_tile"
+lef = "build/adccal_tile_1200/adccal_tile.lef"
+gds = "build/adccal_tile_1200/6_final.gds"
+lib = { slow = "build/adccal_tile_1200/adccal_tile_ss.lib", typical = "build/adccal_tile_1200/adccal_tile_tt.lib", fast = "build/adccal_tile_1200/adccal_tile_ff.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/grade_1200.sdc", "constraints/adccal.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/grade_1200.sdc", "constraints/adccal.shift.sdc"]
+
+# The grade takes the 1.125 GHz grade's place in the chip: its ports, their pins and their
+# order along each edge, and the outline stay those of the 1.125 GHz routed top.
+[frozen]
+start = "build/adccal_eco/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "a drop-in for the 1.125 GHz grade in the same slot"
