@@ -63,6 +63,28 @@ timing-faults:
 	@tclsh tests/cases/cut_accumulator_loop.tcl build/adccal_tile/$(tile_stage).v 'slice_array[3].u_slice.u_sum1' $(timing_dir)/faults/tile_cut_loop.v
 	@$(call timing_fault,$(call timing_session,scripts/loop_report.tcl,SS,$(timing_dir)/faults/loop_cut.txt,$(timing_dir)/faults/loop_cut.log,TILE_NETLIST=$(timing_dir)/faults/tile_cut_loop.v),loop report with one accumulator cut)
 
+# census by path class at the 1.2 GHz grade: the flat design, the top alone on the tile's
+# views and the tile alone, each at SS for setup and FF for hold, one session at a time
+# An empty census_grade leaves GRADE unset, so the constraints fall back to 888.8 ps.
+census_grade ?= 1200
+census_out ?= runs/grade_census
+census_dir := build/grade_census$(revision_dir)
+census_levels := flat adccal adccal_tile
+
+grade-census: top_stage := $(call timing_stage,adccal)
+grade-census: tile_stage := $(call timing_stage,adccal_tile)
+
+.PHONY: grade-census
+grade-census:
+	@test "$(top_stage)" = 6_final -a "$(tile_stage)" = 6_final || \
+		{ echo "grade census: routed top and tile needed, found top at '$(top_stage)', tile at '$(tile_stage)'"; exit 1; }
+	@mkdir -p $(census_dir) $(census_out)
+	@status=0; for level in $(census_levels); do for corner in SS FF; do \
+		report=$(census_out)/$${level}_$$(echo $$corner | tr A-Z a-z).txt; \
+		( $(call timing_session,scripts/grade_census.tcl,$$corner,$$report,$(census_dir)/$$(basename $$report .txt).log,LEVEL=$$level $(if $(census_grade),GRADE=$(census_grade))) ) || status=1; \
+		grep -h '^Endpoints:\|^all ' $$report 2>/dev/null; \
+	done; done; exit $$status
+
 # clock trees of the routed levels
 # The specification gives no figure for clock skew. These limits sit at more than twice the
 # tree builder's bound (25 ps in the tile, 30 ps at the top, where clk spans the whole outline),
