@@ -143,7 +143,7 @@ build/$(1)/gds.stamp: build/$(1)/6_final.odb $$(gds_blocks.$(1)) FORCE
 build/$(1)/6_final.gds: build/$(1)/gds.stamp
 	$$(STREAM) -r flow/lib/stream.py -rd tech=$$(call kit_query,$(1),$$$$kit_layer_map) \
 		-rd lefs="$$(call stream_lefs,$(1))" -rd gds="$$(call stream_gds,$(1))" -rd blocks="$$(gds_blocks.$(1))" \
-		-rd def_file=build/$(1)/6_final.def -rd top=$(1) -rd out=$$@ -rd empty='fakeram.*' \
+		-rd def_file=build/$(1)/6_final.def -rd top=$$(design.$(1)) -rd out=$$@ -rd empty='fakeram.*' \
 		> build/$(1)/gds.log 2>&1 || { tail -20 build/$(1)/gds.log; exit 1; }
 
 # small picture of the routed layout

@@ -26,22 +26,24 @@ set_load 4 [all_outputs]
 
 # beat and drain ports
 # Every port meets a register at the pin, so the top keeps 620 ps of each cycle for its
-# register and the spine wire, and the tile keeps the rest for its pin-to-register hop.
+# register and the spine wire, and the tile keeps the rest for its pin-to-register hop. The
+# 1.2 GHz grade keeps the tile's 268 ps and takes the shorter cycle from the top's share.
 # The minimum delays are what the routed top delivers at FF, less 10 ps (Specification,
 # Port budgets of the tile). drain_sum's lies below zero, because the top's registers leave
 # it only 1 ps at FF before the margin comes off.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -max 620 [get_ports {beat_valid beat_restart beat_close beat_sample[*] beat_decision[*] drain_en drain_sel[*]}]
+set top_share [dict get {1125 620 1200 565} $::grade]
+set_input_delay {*}$outside -max $top_share [get_ports {beat_valid beat_restart beat_close beat_sample[*] beat_decision[*] drain_en drain_sel[*]}]
 set_input_delay {*}$outside -min 23 [get_ports {beat_valid beat_restart beat_close}]
 set_input_delay {*}$outside -min 20 [get_ports {beat_sample[*]}]
 set_input_delay {*}$outside -min 25 [get_ports {beat_decision[*]}]
 set_input_delay {*}$outside -min 21 [get_ports {drain_en drain_sel[*]}]
-set_output_delay {*}$outside -max 620 [get_ports {drain_sum[*]}]
+set_output_delay {*}$outside -max $top_share [get_ports {drain_sum[*]}]
 set_output_delay {*}$outside -min -9 [get_ports {drain_sum[*]}]
 
 # scan ports
-set_input_delay {*}$outside -max 620 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -max $top_share [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 16 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 620 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max $top_share [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 16 [get_ports {scan_out[*]}]

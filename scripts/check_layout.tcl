@@ -54,7 +54,7 @@ regexp {top_supply_layer\s*=\s*"(\w+)"} $limits -> limit_supply_layer
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set aspect [expr {double([$die dx]) / [$die dy]}]
-if {$level eq "adccal_tile"} {
+if {$design eq "adccal_tile"} {
     verdict [expr {$aspect >= 0.9 && $aspect <= 1.1}] outline \
         [format "die %.3f x %.3f um, aspect %.2f, at most 10%% from square" [um [$die dx]] [um [$die dy]] $aspect]
 } else {
@@ -74,7 +74,7 @@ foreach inst [$block getInsts] {
     regexp {_ASAP7_75t_([A-Z]+)$} [$master getName] -> vt
     dict incr counts $vt
 }
-if {$level eq "adccal_tile"} {
+if {$design eq "adccal_tile"} {
     set placed [expr {$cell_area / ([um [$core dx]] * [um [$core dy]])}]
     verdict [expr {$placed >= $utilization && $placed <= $utilization + 0.06}] utilization \
         [format "%.1f%% of the core, from %.0f%% at the floorplan plus at most 6 points of repair" \
@@ -102,7 +102,7 @@ verdict [expr {$total && double($slvt) / $total <= $slvt_share_max}] vt \
 # pins
 # Each port goes to its edge and layers: the tile's all to the spine-facing edge, the top's
 # by the interface they serve.
-if {$level eq "adccal_tile"} {
+if {$design eq "adccal_tile"} {
     set pin_rules [list * $pin_edge $pin_layer]
 } else {
     set pin_rules [list \
@@ -147,7 +147,7 @@ foreach bterm [$block getBTerms] {
 verdict [expr {![llength $wrong]}] pins "$signal_pins signal pins on their edges and layers[listed $wrong]"
 
 # macros and keep-outs
-if {$level eq "adccal"} {
+if {$design eq "adccal"} {
     set memories {}
     set tiles {}
     foreach inst [$block getInsts] {
@@ -391,7 +391,7 @@ set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$len
 verdict [expr {$spread <= 1}] chains "lengths $lengths, spread $spread, at most 1"
 
 # The tiles' chains reach their own pins of the top through buffers alone.
-if {$level eq "adccal"} {
+if {$design eq "adccal"} {
     set wrong {}
     set joined 0
     foreach inst [$block getInsts] {
@@ -453,14 +453,14 @@ if {[llength $section]} {
         if {[regexp {^``(\w+_ASAP7_75t_\w+)``$} $first -> master] && [string is integer -strict $second]} {
             dict set mix $master $second
         }
-        if {$first eq "``$level``" && [regexp {^(c\d+)$} $second -> name] \
+        if {$first eq "``$design``" && [regexp {^(c\d+)$} $second -> name] \
                 && [regexp {^([0-9.]+), ([0-9.]+)$} $third -> x y]} {
             dict set cluster_spec $name [list $x $y]
         }
     }
 }
 verdict [expr {[dict size $mix] && [dict size $cluster_spec]}] spares \
-    "[dict size $mix] cell kinds in each cluster and [dict size $cluster_spec] clusters of $level read from $spec_file"
+    "[dict size $mix] cell kinds in each cluster and [dict size $cluster_spec] clusters of $design read from $spec_file"
 
 set clusters {}
 set wrong {}

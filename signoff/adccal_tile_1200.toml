@@ -21,14 +21,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched into chains after placement"
 
-# The tile's port budgets are its own: the top keeps 620 ps of each core cycle and 7 ns of
+# The tile's port budgets are its own: the top keeps 565 ps of each core cycle and 7 ns of
 # each shift cycle outside every pin register. The least delays are what the routed top
 # delivers at FF, less 10 ps, as the tile's constraints give them.
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.025, 0.62]
-output_ns = [0.016, 0.62]
+input_ns = [0.025, 0.565]
+output_ns = [0.016, 0.565]
 
 [[timing.port]]
 name = "*"
@@ -40,31 +40,31 @@ output_ns = [0.016, 7.0]
 [[timing.port]]
 name = "beat_valid"
 modes = ["func"]
-input_ns = [0.023, 0.62]
+input_ns = [0.023, 0.565]
 [[timing.port]]
 name = "beat_restart"
 modes = ["func"]
-input_ns = [0.023, 0.62]
+input_ns = [0.023, 0.565]
 [[timing.port]]
 name = "beat_close"
 modes = ["func"]
-input_ns = [0.023, 0.62]
+input_ns = [0.023, 0.565]
 
 [[timing.port]]
 name = "beat_sample*"
 modes = ["func"]
-input_ns = [0.020, 0.62]
+input_ns = [0.020, 0.565]
 
 [[timing.port]]
 name = "drain_*"
 modes = ["func"]
-input_ns = [0.021, 0.62]
-output_ns = [-0.009, 0.62]
+input_ns = [0.021, 0.565]
+output_ns = [-0.009, 0.565]
 
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.016, 0.62]
+input_ns = [0.016, 0.565]
 
 [[timing.port]]
 name = "*"

@@ -16,8 +16,11 @@ set hard_blocks {}
 
 # floorplan
 set macro_orientations {}
+# the 1.125 GHz tile's core, 71.226 x 71.280 um in a 72.306 x 72.360 um die, which its
+# cells filled to 60%; the layout check counts the grade's repair from there
 set utilization 0.60
-set aspect_ratio 1.0
+set grade_core_width 71.226
+set grade_core_height 71.280
 set core_margin 0.54
 set pin_layer M5
 set pin_edge north
@@ -50,6 +53,10 @@ set slvt_share_max 0.35
 # clock tree
 set clock_skew_max 25
 set clock_sink_slew_max 60
+
+# The scan enable tree's inverters are sized up as its buffers are: setup repair left an
+# INVx1 of the tile's tree driving eleven clock-gate SE pins 29 ps past the slew limit.
+set scan_enable_inverters 1
 
 # hold repair, in ps beyond the constraints' own uncertainty
 set hold_margin 10

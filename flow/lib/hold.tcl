@@ -81,6 +81,10 @@ report_stage 5_hold_before
 # limit takes the next size up, which leaves the other nets as they are.
 set slew_limit [sta::max_slew_check_limit]
 set buffer_sizes {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx16f}
+# A level may let the inverters of the tree take the next size up too.
+set inverter_sizes {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
+set sized_tree_cells [expr {[info exists scan_enable_inverters] && $scan_enable_inverters ? "BUF|INV" : "BUF"}]
+set sized_pattern "^((?:$sized_tree_cells)\[^_\]+)(_.*)\$"
 set enable_tree {}
 set work [list [[$block findBTerm $scan_enable_port] getNet]]
 while {[llength $work]} {
@@ -106,9 +110,10 @@ for {set round 0} {$round < 4} {incr round} {
             }
         }
         if {$worst <= 0.9 * $slew_limit} continue
-        if {![regexp {^(BUF[^_]+)(_.*)$} [[$inst getMaster] getName] -> size suffix]} continue
-        set next [lindex $buffer_sizes [expr {[lsearch -exact $buffer_sizes $size] + 1}]]
-        if {$next eq "" || [lsearch -exact $buffer_sizes $size] < 0} continue
+        if {![regexp $sized_pattern [[$inst getMaster] getName] -> size suffix]} continue
+        set sizes [expr {[string match INV* $size] ? $inverter_sizes : $buffer_sizes}]
+        set next [lindex $sizes [expr {[lsearch -exact $sizes $size] + 1}]]
+        if {$next eq "" || [lsearch -exact $sizes $size] < 0} continue
         replace_cell [get_cells [$inst getName]] $next$suffix
         incr changed
     }
