@@ -40,3 +40,4 @@ run,date,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2,n
 032,2026-12-21,adccal_tile,sign-off,26.4,0,3.9,0,0,3250,"make signoff from a fresh clone of 0a4b63b: SIGNOFF PASS, layout equal to run 030's; --release PASS"
 032,2026-12-21,adccal,sign-off,52.2,0,6.5,3,0,6068,"make signoff from a fresh clone of 0a4b63b: base SIGNOFF PASS, layout equal to run 030's; --release PASS"
 032,2026-12-21,adccal_eco,sign-off,31.1,0,6.5,3,0,6068,"make signoff from a fresh clone of 0a4b63b: ECO SIGNOFF PASS, every step passed, 88 min 6 s; --release PASS; hand-off of the ECO revision"
+033,2026-12-21,adccal_eco,census at 833.3 ps,-33.0,-12538.1,4.4,-,-,-,"release 1.3 layouts timed at the 1.2 GHz grade, flat: 988 of 87,563 endpoints fail (752 accumulator bits, 232 lag-sum terms, 3 bank inputs, 1 register read); hold passes"
