@@ -37,11 +37,25 @@ top_config.base := adccal
 top_config.eco := adccal_eco
 level_build.adccal_tile := build/adccal_tile
 level_build.adccal := $(top_build.$(REVISION))
-revision_dir := $(if $(filter eco,$(REVISION)),/eco)
+level_build.adccal_tile_1200 := build/adccal_tile_1200
+level_build.adccal_1200 := build/adccal_1200
+
+# GRADE picks the speed grade that the project's scripts judge. At 1200 the grade's own levels
+# stand in for the tile and the top whatever REVISION says, and the top is judged by the ECO
+# revision's sources and bench, from which it is built.
+GRADE ?= 1125
+ifeq ($(filter 1125 1200,$(GRADE)),)
+$(error GRADE is 1125 or 1200, not '$(GRADE)')
+endif
+grade_suffix := $(if $(filter 1200,$(GRADE)),_1200)
+tile_level := adccal_tile$(grade_suffix)
+top_level := adccal$(grade_suffix)
+
+revision_dir := $(if $(grade_suffix),/grade_1200,$(if $(filter eco,$(REVISION)),/eco))
 runs_out := runs$(revision_dir)
-design_file := $(if $(filter eco,$(REVISION)),build/eco/design.json,design.json)
-source_prefix := $(if $(filter eco,$(REVISION)),build/eco/)
-revision_source := $(if $(filter eco,$(REVISION)),build/eco/design.json)
+design_file := $(if $(grade_suffix),$(grade_build)/design.json,$(if $(filter eco,$(REVISION)),build/eco/design.json,design.json))
+source_prefix := $(if $(grade_suffix)$(filter eco,$(REVISION)),build/eco/)
+revision_source := $(if $(grade_suffix),$(grade_build)/design.json,$(if $(filter eco,$(REVISION)),build/eco/design.json))
 
 # GDS streaming and sign-off
 STREAM := klayout -zz
@@ -216,7 +230,7 @@ vt_share = LEVEL=$(1) BUILD=build/$(1) LAYOUT_FILE=$(2) $(LAYOUT) $(3) scripts/v
 vt-final vt-final-fault: THREADS := 4
 vt-final:
 	@mkdir -p $(vt_dir)
-	@status=0; $(foreach level,$(LEVELS),( $(call vt_share,$(level),$(level_build.$(level))/$(vt_stage).odb,$(vt_dir)/$(level).log) ) || status=1;) \
+	@status=0; $(foreach level,$(tile_level) $(top_level),( $(call vt_share,$(level),$(level_build.$(level))/$(vt_stage).odb,$(vt_dir)/$(level).log) ) || status=1;) \
 	exit $$status
 
 # A tile layout with 4 SLVT cells among 10 must fail.

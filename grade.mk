@@ -32,3 +32,17 @@ build/adccal_tile_1200/adccal_tile_ff.lib: build/adccal_tile_1200/adccal_tile_tt
 adccal_tile_1200-abstract: $(views.adccal_1200)
 tile_1200: adccal_tile_1200-gds adccal_tile_1200-picture adccal_tile_1200-routed-picture adccal_tile_1200-check adccal_tile_1200-abstract
 top_1200: adccal_1200-gds adccal_1200-picture adccal_1200-routed-picture adccal_1200-check
+
+# The 1.125 GHz grade stays as released: the GDS and final DEF of its tile, base top and ECO
+# top must equal those of release 1.3 (run 032), whose SHA-256 runs/layouts_1.3.sha256 holds.
+# A copy of the tile's DEF with one line added must fail the comparison.
+layouts_fault_dir := build/grade_1200/faults
+.PHONY: layouts-1.3 layouts-1.3-fault
+layouts-1.3:
+	@sha256sum --check --strict runs/layouts_1.3.sha256 && echo "layouts of release 1.3: equal"
+layouts-1.3-fault: build/adccal_tile/6_final.def
+	@mkdir -p $(layouts_fault_dir)
+	@{ cat $<; echo "# one line more"; } > $(layouts_fault_dir)/6_final.def
+	@sed 's|build/adccal_tile/6_final.def|$(layouts_fault_dir)/6_final.def|' runs/layouts_1.3.sha256 > $(layouts_fault_dir)/layouts.sha256
+	@if sha256sum --check --strict --quiet $(layouts_fault_dir)/layouts.sha256; then echo "layouts fault: not found"; exit 1; \
+	else echo "layouts fault: found"; fi

@@ -2,7 +2,7 @@ include tools/sim.mk
 
 # scan shift through every chain of the newest stitched netlist
 scan_stages := 3_place 4_cts 5_grt 6_final
-scan_netlist = $(lastword $(foreach stage,$(scan_stages),$(wildcard $(level_build.$(1))/$(stage).v)))
+scan_netlist = $(lastword $(foreach stage,$(scan_stages),$(wildcard $(level_build.$(scan_level.$(1)))/$(stage).v)))
 scan_dir := build/scan_shift$(revision_dir)
 
 # The kit ships models of its RVT cells only. Its LVT and SLVT cells have the same
@@ -17,6 +17,8 @@ $(cell_models): $(kit_models)
 
 level_name.adccal_tile := tile
 level_name.adccal := top
+scan_level.adccal_tile := $(tile_level)
+scan_level.adccal := $(top_level)
 scan_files.adccal_tile = $(call scan_netlist,adccal_tile)
 scan_files.adccal = $(call scan_netlist,adccal_tile) $(call scan_netlist,adccal)
 scan_models.adccal := model/fakeram_256x64.sv model/fakeram_256x128.sv
@@ -39,7 +41,7 @@ scan_simulate = { tclsh scripts/scan_bench.tcl $(3) $(4) && \
 # The simulation runs even when the trace fails, so that a bad chain shows in both logs. The
 # definitions keep their name only when both pass, so that no untested file is handed off.
 scan_shift = mkdir -p $(3); start=$$(date +%s); rm -f $(3)/$(1).scandef.failed; \
-	tclsh scripts/scan_chains.tcl $(1) $(3) $(2) > $(3)/trace.log 2>&1; trace=$$?; \
+	tclsh scripts/scan_chains.tcl $(scan_level.$(1)) $(3) $(2) > $(3)/trace.log 2>&1; trace=$$?; \
 	grep -h '^FAIL' $(3)/trace.log | head -5; tail -n 1 $(3)/trace.log; \
 	$(call scan_simulate,$(1),$(2),$(3)/$(1).scandef,$(3)); shift=$$?; \
 	grep -h 'ERROR' $(3)/shift.log | head -5; grep -h 'SCAN SHIFT' $(3)/shift.log | tail -n 1; \
@@ -299,3 +301,37 @@ hold-cells:
 hold-cells-fault:
 	@if FLOW_HOME=build/no_kit python3 scripts/hold_cells.py; then echo "hold cells without a kit: not found"; exit 1; \
 		else echo "hold cells without a kit: found"; fi
+
+# static drop of a placed top at its bumps, scaled by the ratio of the 1.125 GHz top's sign-off
+# to the same estimate on its own placed top
+ir_dir := build/ir_estimate
+ir_level ?= adccal
+ir_stage ?= 3_place
+ir_tile_mw ?=
+ir_power_mw ?=
+ir_reference ?= build/signoff/adccal/report.json
+
+# one session: $(call ir_session,LEVEL,STAGE,NAME,DIR,MORE_VARIABLES)
+ir_session = LEVEL=$(1) BUILD=build/$(1) STAGE=$(2) NAME=$(3) OUT_DIR=$(4) $(5) \
+	$(TIMING) $(4)/$(3).log scripts/ir_estimate.tcl > /dev/null
+
+# the calibration top, then the level: $(call ir_estimate,DIR,REPORT,MORE_VARIABLES)
+ir_estimate = mkdir -p $(1); start=$$(date +%s); \
+	$(call ir_session,adccal,3_place,calibration,$(1)) || { grep -h '^FAIL' $(1)/calibration.log; exit 1; }; \
+	$(call ir_session,$(ir_level),$(ir_stage),$(ir_level).$(ir_stage),$(1),CALIBRATION=$(1)/calibration.figures \
+		REFERENCE=$(ir_reference) REPORT=$(2) TILE_MW=$(ir_tile_mw) POWER_MW=$(ir_power_mw) $(3)); status=$$?; \
+	grep -h '^PASS ir\|^FAIL ir' $(1)/$(ir_level).$(ir_stage).log || echo "FAIL ir estimate: $(ir_level), no verdict"; \
+	echo "ir estimate of $(ir_level) $(ir_stage): exit $$status, $$(( $$(date +%s) - start )) s"; \
+	test $$status -eq 0
+
+.PHONY: ir-estimate ir-estimate-fault
+ir-estimate:
+	@$(call ir_estimate,$(ir_dir),runs/ir_estimate_$(ir_level).txt)
+
+# The same top fed at one bump in three of each rail must fail.
+ir-estimate-fault:
+	@if ( $(call ir_estimate,$(ir_dir)/faults,$(ir_dir)/faults/ir_estimate_$(ir_level).txt,FEED_STEP=3) ); \
+		then echo "ir estimate fed at one bump in three: not found"; exit 1; \
+	elif grep -q '^FAIL ir estimate: .* scaled, ' $(ir_dir)/faults/ir_estimate_$(ir_level).txt; \
+		then echo "ir estimate fed at one bump in three: found"; \
+	else echo "ir estimate fed at one bump in three: not found, no figures"; exit 1; fi

@@ -9,8 +9,8 @@ timing_stage = $(shell d=$(level_build.$(1)); for stage in 6_final 5_hold 5_grt 
 	[ $$d/3_place.v -nt $$d/$$stage.v ] && continue; \
 	echo $$stage; break; done)
 
-flat-timing loop-report timing-faults: top_stage := $(call timing_stage,adccal)
-flat-timing loop-report timing-faults: tile_stage := $(call timing_stage,adccal_tile)
+flat-timing loop-report timing-faults: top_stage := $(call timing_stage,$(top_level))
+flat-timing loop-report timing-faults: tile_stage := $(call timing_stage,$(tile_level))
 
 timing_spef = $(if $(filter 6_final,$(2)),$(level_build.$(1))/6_final.spef,$(timing_dir)/$(1).$(2).spef)
 
@@ -20,15 +20,17 @@ define timing_prepare
 	@test -n "$(top_stage)" -a -n "$(tile_stage)" || { echo "timing inputs: no placed top or tile under build/"; exit 1; }
 	@mkdir -p $(timing_dir)/faults $(runs_out)
 	@echo "timing inputs: top at $(top_stage), tiles at $(tile_stage)"
-	$(if $(filter 6_final,$(top_stage)),,STAGE=$(top_stage) SPEF=$(call timing_spef,adccal,$(top_stage)) LEVEL=adccal BUILD=$(level_build.adccal) \
-		$(TIMING) $(timing_dir)/estimate_adccal.log scripts/parasitics.tcl > /dev/null)
-	$(if $(filter 6_final,$(tile_stage)),,STAGE=$(tile_stage) SPEF=$(call timing_spef,adccal_tile,$(tile_stage)) LEVEL=adccal_tile BUILD=build/adccal_tile \
-		$(TIMING) $(timing_dir)/estimate_adccal_tile.log scripts/parasitics.tcl > /dev/null)
+	$(if $(filter 6_final,$(top_stage)),,STAGE=$(top_stage) SPEF=$(call timing_spef,$(top_level),$(top_stage)) LEVEL=$(top_level) BUILD=$(level_build.$(top_level)) \
+		$(TIMING) $(timing_dir)/estimate_$(top_level).log scripts/parasitics.tcl > /dev/null)
+	$(if $(filter 6_final,$(tile_stage)),,STAGE=$(tile_stage) SPEF=$(call timing_spef,$(tile_level),$(tile_stage)) LEVEL=$(tile_level) BUILD=$(level_build.$(tile_level)) \
+		$(TIMING) $(timing_dir)/estimate_$(tile_level).log scripts/parasitics.tcl > /dev/null)
 endef
 
+# The grade's levels name their own setup files, and GRADE sets the period of the constraints.
+grade_inputs := $(if $(grade_suffix), GRADE=$(GRADE) TOP_LEVEL=$(top_level) TILE_LEVEL=$(tile_level))
 timing_inputs = TOP_STAGE=$(top_stage) TILE_STAGE=$(tile_stage) \
-	TOP_NETLIST=$(level_build.adccal)/$(top_stage).v TILE_NETLIST=build/adccal_tile/$(tile_stage).v \
-	TOP_SPEF=$(call timing_spef,adccal,$(top_stage)) TILE_SPEF=$(call timing_spef,adccal_tile,$(tile_stage))
+	TOP_NETLIST=$(level_build.$(top_level))/$(top_stage).v TILE_NETLIST=$(level_build.$(tile_level))/$(tile_stage).v \
+	TOP_SPEF=$(call timing_spef,$(top_level),$(top_stage)) TILE_SPEF=$(call timing_spef,$(tile_level),$(tile_stage))$(grade_inputs)
 
 # one timer session: $(call timing_session,SCRIPT,CORNER,REPORT,LOG,MORE_VARIABLES)
 timing_session = rm -f $(3); start=$$(date +%s); \
@@ -60,7 +62,7 @@ timing-faults:
 	@tclsh tests/cases/tight_period.tcl constraints/adccal.func.sdc 700 $(timing_dir)/faults/tight_period.sdc
 	@$(call timing_fault,$(call timing_session,scripts/flat_timing.tcl,SS,$(timing_dir)/faults/flat_tight_period.txt,$(timing_dir)/faults/flat_tight_period.log,SDC=$(timing_dir)/faults/tight_period.sdc),flat timing with a 700 ps period)
 	@$(call timing_fault,$(call timing_session,scripts/loop_report.tcl,SS,$(timing_dir)/faults/loop_tight_period.txt,$(timing_dir)/faults/loop_tight_period.log,SDC=$(timing_dir)/faults/tight_period.sdc),loop report with a 700 ps period)
-	@tclsh tests/cases/cut_accumulator_loop.tcl build/adccal_tile/$(tile_stage).v 'slice_array[3].u_slice.u_sum1' $(timing_dir)/faults/tile_cut_loop.v
+	@tclsh tests/cases/cut_accumulator_loop.tcl $(level_build.$(tile_level))/$(tile_stage).v 'slice_array[3].u_slice.u_sum1' $(timing_dir)/faults/tile_cut_loop.v
 	@$(call timing_fault,$(call timing_session,scripts/loop_report.tcl,SS,$(timing_dir)/faults/loop_cut.txt,$(timing_dir)/faults/loop_cut.log,TILE_NETLIST=$(timing_dir)/faults/tile_cut_loop.v),loop report with one accumulator cut)
 
 # census by path class at the 1.2 GHz grade: the flat design, the top alone on the tile's
@@ -91,8 +93,10 @@ grade-census:
 # so they catch a tree that routing has pulled apart and leave timing to flat timing and sign-off.
 clock_skew_limit.adccal_tile ?= 60
 clock_skew_limit.adccal ?= 100
+clock_skew_limit.adccal_tile_1200 ?= $(clock_skew_limit.adccal_tile)
+clock_skew_limit.adccal_1200 ?= $(clock_skew_limit.adccal)
 clock_build ?= build
-clock_levels := adccal_tile adccal
+clock_levels := $(tile_level) $(top_level)
 clock_corners := SS FF
 clock_part = $(timing_dir)/clock_tree_$(1)_$(2).txt
 

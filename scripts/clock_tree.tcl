@@ -111,7 +111,7 @@ if {[llength $clock_of]} {
 # east region
 # The region starts at the east edge of the tile array, and the AXI tree is balanced there
 # against the core tree.
-if {$level eq "adccal" && [dict exists $means clk] && [dict exists $means axi_clk]} {
+if {$design eq "adccal" && [dict exists $means clk] && [dict exists $means axi_clk]} {
     set east_x [tcl::mathfunc::max {*}[lmap inst [$block getInsts] {
         expr {[[$inst getMaster] getName] in $hard_blocks ? [[$inst getBBox] xMax] : [continue]}
     }]]

@@ -1,9 +1,11 @@
 set corner $env(CORNER)
+set top_level [expr {[info exists env(TOP_LEVEL)] ? $env(TOP_LEVEL) : "adccal"}]
+set tile_level [expr {[info exists env(TILE_LEVEL)] ? $env(TILE_LEVEL) : "adccal_tile"}]
 
 source flow/lib/kit.tcl
-source flow/adccal_tile/setup.tcl
+source flow/$tile_level/setup.tcl
 set tile_vts $vts
-source flow/adccal/setup.tcl
+source flow/$top_level/setup.tcl
 
 # where the parasitics of each level come from
 proc parasitics_of {level stage} {
@@ -13,7 +15,7 @@ proc parasitics_of {level stage} {
         default { return "$level $stage, estimated from placement (estimate_parasitics -placement)" }
     }
 }
-set parasitics "[parasitics_of adccal $env(TOP_STAGE)]; [parasitics_of adccal_tile $env(TILE_STAGE)]"
+set parasitics "[parasitics_of $top_level $env(TOP_STAGE)]; [parasitics_of $tile_level $env(TILE_STAGE)]"
 
 # libraries
 foreach lib [kit_libs [lsort -unique [concat $vts $tile_vts]] $corner] { read_liberty $lib }

@@ -49,7 +49,7 @@ lassign [spread $top_pins] count low top_mean high
 
 # The tile's timing view gives its insertion delay as a table over the slew at its clock pin,
 # and the top's tree was built to reach the pin that much early.
-set view build/adccal_tile/adccal_tile_[string tolower $corner].lib
+set view [block_dir adccal_tile]/adccal_tile_[string tolower $corner].lib
 set file [open $view]
 set library [read $file]
 close $file

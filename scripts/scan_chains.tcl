@@ -1,13 +1,16 @@
 # tclsh scripts/scan_chains.tcl LEVEL OUT NETLIST [NETLIST..]
-# Traces every scan chain of LEVEL from its scan_out pin back to its scan_in pin, through
-# buffers, inverters, scan flops, lockup latches and hardened blocks whose netlists are given,
-# and writes the chain definitions OUT/LEVEL.scandef.
+# Traces every scan chain of LEVEL's design from its scan_out pin back to its scan_in pin,
+# through buffers, inverters, scan flops, lockup latches and hardened blocks whose netlists are
+# given, and writes the chain definitions OUT/DESIGN.scandef.
 package require json
 
-lassign $argv level out
+lassign $argv setup_level out
 set netlists [lrange $argv 2 end]
-source flow/$level/setup.tcl
+source flow/$setup_level/setup.tcl
 source flow/lib/query.tcl
+
+# From here on the level is its design's module, as a grade's level has the same design.
+set level $design
 set design [json::json2dict [read [open [expr {$level eq "adccal" ? "design.json" : "designs/$level.json"}]]]]
 
 set resets {}

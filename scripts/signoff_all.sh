@@ -28,8 +28,13 @@ step() {
         verdict="FAIL (exit $status)"
     else
         runs=runs
-        case $name in *_eco) runs=runs/eco ;; esac
-        verdict=$(verdict_${name%_eco} "$out/$name.log")
+        grade=
+        case $name in
+            *_eco) runs=runs/eco ;;
+            *_1200) runs=runs/grade_1200; grade=_1200 ;;
+        esac
+        kind=${name%_eco}
+        verdict=$(verdict_${kind/_1200/} "$out/$name.log")
     fi
     case $verdict in PASS*) ;; *) failed=1 ;; esac
     printf '%-16s %6d s  %s\n' "$name" "$seconds" "$verdict" | tee -a "$summary" "$out/progress.log"
@@ -50,8 +55,8 @@ built() {
         echo "FAIL: no GDS newer than the final DEF of $level"
     fi
 }
-verdict_tile() { built adccal_tile; }
-verdict_top() { built adccal; }
+verdict_tile() { built adccal_tile$grade; }
+verdict_top() { built adccal$grade; }
 verdict_eco() { built adccal_eco; }
 
 signed_off() {
@@ -93,7 +98,7 @@ verdict_loop_report() {
 
 verdict_vt_final() {
     if need "$1" 2 '^PASS vt'; then
-        echo "PASS: SLVT $(grep -h '^PASS vt' "$1" | sed -E 's/^PASS vt: ([a-z_]+), SLVT [0-9]+ of [0-9]+ cells \(([0-9.]+%)\).*/\1 \2/' | paste -sd, - | sed 's/,/, /g')"
+        echo "PASS: SLVT $(grep -h '^PASS vt' "$1" | sed -E 's/^PASS vt: ([a-z0-9_]+), SLVT [0-9]+ of [0-9]+ cells \(([0-9.]+%)\).*/\1 \2/' | paste -sd, - | sed 's/,/, /g')"
     else
         echo "FAIL: not two passing levels"
     fi
@@ -123,11 +128,14 @@ verdict_reset_sim() {
     fi
 }
 
+# The grade's top is judged by the ECO revision's bench, so the late irq clear applies to it too.
 verdict_bench_checks() {
-    if [ "$runs" = runs/eco ] && ! need "$1" 1 '^late irq clear: found'; then
+    local irq=0
+    case $runs in runs/eco|runs/grade_1200) irq=1 ;; esac
+    if [ $irq -eq 1 ] && ! need "$1" 1 '^late irq clear: found'; then
         echo "FAIL: the late irq clear was not found"
     elif need "$1" 6 '^bench config from start [0-9]+: exit 0, BENCH PASS' && need "$1" 2 '^late trim clear from start [0-9]+: found at edge 6'; then
-        echo "PASS: six random starts, and the late trim clear found at edge 6$([ "$runs" = runs/eco ] && echo ", the late irq clear found")"
+        echo "PASS: six random starts, and the late trim clear found at edge 6$([ $irq -eq 1 ] && echo ", the late irq clear found")"
     else
         echo "FAIL: not every start passed, or a fault was not found"
     fi
@@ -166,10 +174,24 @@ verdict_routed_check() {
         else
             echo "FAIL: the ECO's routed top did not pass"
         fi
+    elif [ "$runs" = runs/grade_1200 ]; then
+        if need "$1" 2 '^PASSED \(build/adccal(_tile)?_1200/6_final.def\)'; then
+            echo "PASS: both routed levels of the 1.2 GHz grade"
+        else
+            echo "FAIL: not both levels of the 1.2 GHz grade passed"
+        fi
     elif need "$1" 2 '^PASSED \(build/adccal(_tile)?/6_final.def\)'; then
         echo "PASS: both routed levels"
     else
         echo "FAIL: not both levels passed"
+    fi
+}
+
+verdict_layouts_1125() {
+    if need "$1" 1 '^layouts of release 1.3: equal' && need "$1" 1 '^layouts fault: found'; then
+        echo "PASS: GDS and final DEF of the tile, base top and ECO top equal release 1.3's, and a changed copy is found"
+    else
+        echo "FAIL: a 1.125 GHz layout differs from release 1.3's, or the changed copy was not found"
     fi
 }
 
@@ -179,11 +201,16 @@ only="$*"
 step tile 90 "make tile"
 step top 120 "make top"
 step eco 30 "make adccal_eco"
+step layouts_1125 10 "make layouts-1.3 layouts-1.3-fault"
+step tile_1200 90 "make tile_1200"
+step top_1200 120 "make top_1200"
 
-# whole sign-off of each level and of the ECO, one at a time
+# whole sign-off of each level, of the ECO and of the 1.2 GHz grade's levels, one at a time
 step tile_signoff 60 "make adccal_tile-signoff"
 step top_signoff 150 "make adccal-signoff"
 step signoff_eco 150 "make adccal_eco-signoff"
+step tile_1200_signoff 60 "make adccal_tile_1200-signoff"
+step top_1200_signoff 150 "make adccal_1200-signoff"
 
 # the project's own scripts on the routed levels
 step flat_timing 30 "make flat-timing"
@@ -208,6 +235,16 @@ step invariants_eco 30 "make invariants invariants-fault REVISION=eco"
 step routed_check_eco 20 "make adccal-check-routed REVISION=eco"
 step eco_timing 10 "make eco-timing"
 step revision_check 20 "make revision-check"
+
+# the same on the 1.2 GHz grade
+step flat_timing_1200 30 "make flat-timing GRADE=1200"
+step loop_report_1200 30 "make loop-report GRADE=1200"
+step vt_final_1200 20 "make vt-final GRADE=1200"
+step clock_report_1200 30 "make clock-report GRADE=1200"
+step scan_shift_1200 30 "make scan-shift GRADE=1200"
+step reset_sim_1200 20 "make reset-sim GRADE=1200"
+step bench_checks_1200 20 "make power-up-starts late-trim-fault late-irq-fault GRADE=1200"
+step routed_check_1200 20 "make adccal_tile_1200-check-routed adccal_1200-check-routed"
 
 echo | tee -a "$summary"
 if [ $failed -eq 0 ]; then
