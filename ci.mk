@@ -4,7 +4,8 @@ include tools/equiv.mk
 CI_FUNCTION_CHECKS := lock,design,bench,mutants,coverage
 
 CI_STEPS := top_function tile_function eco_function bench_faults invariants tile_place tile_equiv tile_early top_early tile_check \
-	tile_spare_fault top_floorplan top_place top_check top_check_fault top_spare_fault
+	tile_spare_fault top_floorplan top_place top_check top_check_fault top_spare_fault tile_1200_early top_1200_early \
+	top_1200_place drop_in
 
 # sign-off run: $(call ci_signoff,CONFIG,OPTIONS,OUT)
 # Under --only and --early the best verdict is partial, so a last line without it fails the step.
@@ -39,6 +40,33 @@ ci-tile_early: adccal_tile-place
 	$(call ci_signoff,signoff/adccal_tile.toml,--early build/adccal_tile/3_place.def,build/ci/tile_early)
 ci-top_early: adccal-synth
 	$(call ci_signoff,signoff/adccal.toml,--early build/adccal/1_synth.v,build/ci/top_early)
+
+# the 1.2 GHz grade: the tile's constraints on its placed layout, the top's on its netlist,
+# which the grade's routed tile and its views come before
+ci-tile_1200_early: adccal_tile_1200-place
+	$(call ci_signoff,signoff/adccal_tile_1200.toml,--early build/adccal_tile_1200/3_place.def,build/ci/tile_1200_early)
+ci-top_1200_early: adccal_1200-synth
+	$(call ci_signoff,signoff/adccal_1200.toml,--early build/adccal_1200/1_synth.v,build/ci/top_1200_early)
+
+# The grade's placed top against the placed 1.125 GHz top: sign-off's frozen check on ports,
+# pin shapes, pin order and outline, as the grade's sign-off holds its routed top to the
+# 1.125 GHz routed one. A copy with obs_valid moved 2 um along its edge must fail it.
+ci-top_1200_place: adccal_1200-place
+ci-drop_in: drop-in drop-in-fault
+
+drop_in_options = --only frozen -D layout=$(1) -D start=build/adccal/3_place.def
+.PHONY: drop-in drop-in-fault
+drop-in: build/adccal/3_place.odb build/adccal_1200/3_place.odb
+	$(call ci_signoff,signoff/adccal_1200.toml,$(call drop_in_options,build/adccal_1200/3_place.def),build/ci/drop_in)
+drop-in-fault: build/adccal/3_place.odb build/adccal_1200/3_place.odb tests/cases/move_def_pin.py
+	@mkdir -p build/ci
+	python3 tests/cases/move_def_pin.py build/adccal_1200/3_place.def obs_valid 0 2 build/ci/drop_in_moved_pin.def
+	@signoff run signoff/adccal_1200.toml $(call drop_in_options,build/ci/drop_in_moved_pin.def) \
+		--out build/ci/drop_in_fault > build/ci/drop_in_fault.log 2>&1; status=$$?; \
+	grep -h '^FAIL\|^ *fail ' build/ci/drop_in_fault.log; \
+	if [ $$status -eq 0 ]; then echo "drop-in with a moved pin: not found"; exit 1; \
+	elif ! grep -q '^ *fail pins: .*obs_valid' build/ci/drop_in_fault.log; then echo "drop-in with a moved pin: not found, no change of obs_valid"; exit 1; \
+	else echo "drop-in with a moved pin: found"; fi
 
 # floorplan and scan targets
 ci-tile_check: adccal_tile-check

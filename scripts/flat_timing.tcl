@@ -4,7 +4,7 @@ set report $env(REPORT)
 set out [open $report w]
 puts $out "Flat timing of $design at $corner, written by scripts/flat_timing.tcl (make flat-timing). Parasitics: $parasitics."
 puts $out "Netlists: $env(TOP_NETLIST), $env(TILE_NETLIST) for [join [lmap tile $tiles {get_full_name $tile}] {, }]."
-puts $out "Constraints: $sdc, with propagated clocks."
+puts $out "Constraints: $sdc, clk period [format %.1f [get_property [get_clocks clk] period]] ps, with propagated clocks."
 
 # worst slack
 puts $out "\nWorst slack\n"

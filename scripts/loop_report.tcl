@@ -95,7 +95,7 @@ set out [open $report w]
 set expected [expr {$size(TILES) * $size(TILE_SLICES) * [llength $sums] / 3}]
 set all_cells [tcl::mathop::+ {*}[dict values $totals]]
 puts $out "Accumulator feedback paths of $design at $corner, written by scripts/loop_report.tcl (make loop-report). Parasitics: $parasitics."
-puts $out "Netlists: $env(TOP_NETLIST), $env(TILE_NETLIST). Constraints: $sdc."
+puts $out "Netlists: $env(TOP_NETLIST), $env(TILE_NETLIST). Constraints: $sdc, clk period [format %.1f [get_property [get_clocks clk] period]] ps."
 puts $out ""
 puts $out "Accumulators expected: $expected (L = $size(L)). With a feedback path: $with_path."
 if {$worst ne ""} {

@@ -2,9 +2,14 @@
 include = ["signoff/adccal_1200.limits.toml", "signoff/adccal.common.toml"]
 design = "build/grade_1200/design.json"
 
+# the layout judged and the 1.125 GHz top it is held to; CI sets both to placed layouts
+[vars]
+layout = "build/adccal_1200/6_final.def"
+start = "build/adccal_eco/6_final.def"
+
 [files]
 synth = "build/adccal_1200/1_synth.v"
-def = "build/adccal_1200/6_final.def"
+def = "$layout"
 gds = "build/adccal_1200/6_final.gds"
 
 [[macro]]
@@ -24,6 +29,6 @@ sdc = ["constraints/grade_1200.sdc", "constraints/adccal.shift.sdc"]
 # The grade takes the 1.125 GHz grade's place in the chip: its ports, their pins and their
 # order along each edge, and the outline stay those of the 1.125 GHz routed top.
 [frozen]
-start = "build/adccal_eco/6_final.def"
+start = "$start"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "a drop-in for the 1.125 GHz grade in the same slot"
