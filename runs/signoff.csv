@@ -15,6 +15,22 @@ adccal,setup_slack_ns,0.052158
 adccal,synth_cells,20514
 adccal,timed_endpoints,39698
 adccal,wire_length_um,553515
+adccal_1200,bench_beats_per_kcycle,1000
+adccal_1200,bench_workload_end_ns,6352
+adccal_1200,bench_workload_start_ns,65
+adccal_1200,cell_area_um2,6062.15
+adccal_1200,core_area_um2,80653.6
+adccal_1200,die_area_um2,80653.6
+adccal_1200,excepted_endpoints,8
+adccal_1200,exceptions,6
+adccal_1200,hold_slack_ns,0.009278
+adccal_1200,max_delays_ns,0.8333
+adccal_1200,period_ns,0.8333
+adccal_1200,power_mw,137.421
+adccal_1200,setup_slack_ns,0.013904
+adccal_1200,synth_cells,20364
+adccal_1200,timed_endpoints,39702
+adccal_1200,wire_length_um,556967
 adccal_eco,bench_beats_per_kcycle,1000
 adccal_eco,bench_workload_end_ns,6763
 adccal_eco,bench_workload_start_ns,69
@@ -46,3 +62,18 @@ adccal_tile,setup_slack_ns,0.02642
 adccal_tile,synth_cells,17974
 adccal_tile,timed_endpoints,17268
 adccal_tile,wire_length_um,91999
+adccal_tile_1200,bench_beats_per_kcycle,1000
+adccal_tile_1200,bench_workload_end_ns,6352
+adccal_tile_1200,bench_workload_start_ns,65
+adccal_tile_1200,cell_area_um2,3280.89
+adccal_tile_1200,core_area_um2,5076.99
+adccal_tile_1200,die_area_um2,5232.06
+adccal_tile_1200,excepted_endpoints,0
+adccal_tile_1200,exceptions,2
+adccal_tile_1200,hold_slack_ns,0.003571
+adccal_tile_1200,period_ns,0.8333
+adccal_tile_1200,power_mw,8.61409
+adccal_tile_1200,setup_slack_ns,0.025102
+adccal_tile_1200,synth_cells,18190
+adccal_tile_1200,timed_endpoints,17268
+adccal_tile_1200,wire_length_um,94004.9
