@@ -216,3 +216,65 @@ and the crossing into ``axi_clk``, and found no fault there. It found the faults
      - The count was fixed and the check run again.
      - ``make adccal_tile-check``, and the copies without cluster c4 (CI)
      - Passes on both levels. Both copies fail it.
+
+
+The 1.2 GHz grade
+-----------------
+
+The plan of the 1.2 GHz grade (Specification chapter, section Speed grade) and its locked limits were checked against the
+requirements, the budgets at the block's edge and the changes between modes before the grade was built. The faults
+below were found in the plan; the plan and the limits carry each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 7 24 15 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - S1
+     - A speed fix in the shared RTL would rebuild the 1.125 GHz base and its ECO: the ECO's ``[frozen]`` start would
+       no longer be release 1.3's base, and the views that integration took would change for a grade that needed no
+       change.
+     - Serious
+     - The 1.125 GHz grade keeps its RTL, flow scripts, settings and ECO. The grade has setup, floorplan, clock and
+       repair files of its own under ``flow/``, shares the library and one set of constraints, and would take an RTL
+       change only as a patch of its own after the ECO's.
+     - The release run: the 1.125 GHz GDS and final DEF against release 1.3's hashes (``make layouts-1.3``)
+     - See the release record of 1.4.
+   * - S2
+     - Port budgets scaled with the period relax the block at the chip: the 355 ps ``obs_*`` budget is the DSP's clock
+       to output, offset and wire, which do not shrink, so a DSP that meets 350 ps would fail by 7 ps against a block
+       closed on 333 ps, and ``trim_*`` and AXI would lose 28 and 56 ps the same way.
+     - Serious
+     - The grade's limits keep 355, 445 and 890 ps, which leaves 451, 361 and 750 ps inside the block. The constraints
+       take only the period from the grade.
+     - Sign-off ``sdc`` (each port's delays against the limits) and ``slack`` of both levels of the grade
+     - Passes at both levels (run 034).
+   * - S3
+     - One locked bench cannot judge both RTLs: the base bench expects ``CTRL[2]`` to read 0 and the ECO's bench expects
+       it back, so a fast top built from the ECO's RTL fails the base bench.
+     - Minor
+     - The grade's top is judged by the ECO's patched bench, which is locked too, and its tile by the base bench.
+     - Sign-off ``bench`` and ``gatesim`` of both levels of the grade
+     - Passes at both levels (run 034).
+   * - S4
+     - A die-area goal alone does not make the grade a drop-in: a top of 440 by 183.3 um meets 80,700 um\ :sup:`2` and
+       misses the slot, with its pins anywhere.
+     - Minor
+     - Goals on die width and height at both levels, and a ``[frozen]`` table in the grade's top configuration that
+       keeps ports, pins, pin order and outline against the 1.125 GHz routed top (the ECO revision's).
+     - Sign-off ``goals`` and ``frozen`` of the grade; in CI the same ``frozen`` on the placed tops, and a copy with one
+       pin moved that must fail it
+     - Passes (run 034).
+   * - S5
+     - The IR headroom is smaller than the closure levers can spend: the top's VSS drop reaches 2% at about 143 mW,
+       the faster clock alone brings about 137 mW, and two tile clock leads of run 026's size would take it to 2.03%.
+     - Minor
+     - Closure may add about 5 mW, the clock trees included, and the drop is estimated on the first placed top before
+       any clock skew is spent in the tiles.
+     - ``make ir-estimate ir_level=adccal_1200`` on the first placed top; sign-off ``ir``
+     - Estimate: VSS 1.91% at 138.9 mW, 2% at about 145.8 mW. No useful skew was needed (run 034).

@@ -12,6 +12,15 @@ The block comes in two revisions with the same ports. The ECO revision adds an i
 ``CTRL.CAPTURE_IRQ_EN``, and the base revision has none. Firmware tells them apart by writing 1 to ``CTRL[2]`` and reading it
 back, which gives 1 in the ECO revision and 0 in the base, so ``ID`` is the same in both. Nothing else differs.
 
+The block also comes in two speed grades with the same ports, pins and outline: ``clk`` at up to 1.125 GHz (888.8 ps) or
+at up to 1.2 GHz (833.3 ps), with ``axi_clk`` at half of it in both. The 1.2 GHz grade holds the ECO revision's logic, so
+it has the capture-done interrupt and reads ``CTRL[2]`` back as the ECO revision does. Its registers, reset timing and
+every cycle count in this chapter are those of the 1.125 GHz ECO revision: a count of core cycles is the same in both
+grades, and only the length of a cycle differs. Firmware cannot tell the grades apart from the block, since ``ID`` and
+every register read the same in both. The grade is a property of the chip's clocking, and firmware takes it from the
+chip's own identification and clock settings, as it takes the lane's rate. Running the 1.125 GHz grade above 1.125 GHz
+is outside its sign-off.
+
 Ports
 -----
 
@@ -28,7 +37,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 1.125 GHz
+     - core clock, 1.125 GHz, or 1.2 GHz in the 1.2 GHz grade
    * - ``rst_n``
      - in
      - 1

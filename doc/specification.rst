@@ -1311,3 +1311,118 @@ netlist with the patched RTL synthesized again, and holds the layout to the base
 base layers, pins, pin order and outline. Its goals are no cell added, removed, moved or resized, and the number of
 nets rerouted.
 
+
+Speed grade
+-----------
+
+The block comes in two speed grades with the same function, outline and pins, so that the chip takes either in the same
+slot. The 1.125 GHz grade is the one described above, released in 1.3 with its base and ECO revisions. The 1.2 GHz grade
+runs ``clk`` at 833.3 ps (0.8333 ns in its limits) and ``axi_clk``, still ``clk`` divided by two outside the block, at
+1666.6 ps. Scan shift stays at 10 ns. Clock, mode, port and instance names are the same in both grades.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - 1.125 GHz grade
+     - 1.2 GHz grade
+   * - Levels and sign-off configurations
+     - ``adccal_tile``, ``adccal`` (base) and ``adccal_eco`` (ECO revision)
+     - ``adccal_tile_1200``, ``adccal_1200``, each including its own locked limits
+   * - Core and AXI period
+     - 888.8 and 1777.6 ps
+     - 833.3 and 1666.6 ps
+   * - Uncertainty, setup and hold; on-chip variation
+     - 27 and 8 ps; 5% (10% on the macros)
+     - the same, as jitter and skew do not scale with the period
+   * - Port budgets outside the block
+     - ``obs_*`` 355 ps in, ``trim_*`` 445 ps out, ``pass_*`` 445 ps in and out, ``s_axi_*`` and ``irq`` 890 ps
+     - the same, as the neighbours' clock to output, offsets and wires do not shrink; 451, 361 and 750 ps stay inside
+   * - Tile boundary
+     - 620 ps outside each tile pin, 241.8 ps for the tile's pin-to-register hop
+     - 565 ps outside, 241.3 ps for the tile
+   * - Macro power for the drop analysis
+     - 4.0 and 2.5 mW per 256x128 and 256x64 macro
+     - 4.27 and 2.67 mW, as dynamic power scales with the clock
+   * - Outline
+     - 448.52 x 179.82 um, tiles 72.306 x 72.360 um
+     - the same, held by goals on die area, width and height at both levels
+   * - IR drop, SLVT share, layers, cells, scan chains, throughput
+     - 1% tile and 2% top; at most 35% per level; M6 and M7; six chains per tile and eight in the top; 1000 beats per
+       1000 cycles
+     - the same
+
+Sources. The grade's tile is the base tile's RTL and is judged by the base testbench. The grade's top is built from the
+ECO revision's sources, the base RTL with ``eco/capture_irq_rtl.patch`` applied to a copy (``build/eco/``), so the
+capture-done interrupt is logic in this grade rather than metal, and the ECO's patched testbench judges it. The grade's
+design files (``build/grade_1200/``) are written by ``scripts/grade_design.py`` from the base tile's and the ECO's, with the
+grade's clocks. The grade needs no RTL change of its own (runs 033 and 034); one would be a patch of its own, applied
+after the ECO's.
+
+Constraints. Both grades read the same constraint files. Each takes its period from ``::grade``, which the grade's
+setup sets for the flow and ``constraints/grade_1200.sdc`` sets ahead of the others for sign-off; with no grade set the
+files give the 1.125 GHz grade. The grade sets only the period, the reset wires' one-cycle bound and the tile's split of
+the cycle at its pins. The top keeps 565 ps outside each tile pin in place of 620, so the tile keeps the same 268 ps
+behind its pins. In release 1.3's layouts the top's side of that boundary keeps over 235 ps at 833.3 ps, while the tile's
+side would have failed its own budgets by 26.5 ps with the 620 ps split (run 033).
+
+Flow. The grade's levels have setup, floorplan, clock and repair files of their own (``flow/adccal_tile_1200/`` and
+``flow/adccal_1200/``), and share the library under ``flow/lib/``. Those of the 1.125 GHz grade stay as released, and a
+change to the library leaves their layouts equal, file for file, to release 1.3's (``make layouts-1.3``). The grade's
+tile takes the 1.125 GHz tile's core, 71.226 by 71.280 um, in place of a core sized from its synthesized cells, which
+would have grown to 72.630 by 72.900 um. The top's floorplan follows from the tile's size, so the outline and every pin
+stay where they are; the grade's sign-off holds its ports, pin shapes, pin order and outline to the 1.125 GHz routed
+top in ``[frozen]``. The grade keeps the margins of the 1.125 GHz flow: hold repair aims 10 ps past the hold check on
+functional ends, 5 ps (tile) and 15 ps (top) on chain hops and 20 ps at the macro inputs, the top's hold cells keep
+15 ps of setup at SS, and the trees are bounded at 25 ps (tile) and 30 ps (top) of skew. One step is the grade's own:
+the hold stage sizes up the scan enable tree's inverters as well as its buffers, because a first trial left an
+``INVx1`` driving eleven clock-gate ``SE`` pins at 349 ps against the 320 ps slew limit.
+
+Closure. Synthesis, placement and repair aimed at 833.3 ps chose the Vt mix and sizes within the cap, and no useful skew,
+register move or RTL change was needed (run 034). Both levels hold the spare cells of section Spare cells, in the same
+clusters at the same centres, which the layout check counts from the tables of ``adccal_tile`` and ``adccal``.
+
+IR drop. At the grade's clock the block draws about 137 mW, and the top's VSS drop reaches its 2% at about 143 mW. The
+drop was estimated on the grade's first placed top, before any closure spent power (``make ir-estimate``, scaled by the
+1.125 GHz top's sign-off figure): 1.91% on VSS at 138.9 mW. Sign-off gives 1.92% on VSS at 137.4 mW on the routed top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure, 1.2 GHz grade
+     - ``adccal_tile_1200``
+     - ``adccal_1200``
+     - flat
+   * - Worst setup slack at SS
+     - +25.1 ps
+     - +13.9 ps
+     - +16.5 ps
+   * - Worst hold slack at FF
+     - +3.6 ps
+     - +9.3 ps
+     - +3.8 ps
+   * - Accumulator loops
+     -
+     -
+     - 384 of 384, worst +37.8 ps
+   * - Cells added by hold repair
+     - 124
+     - 2,403
+     -
+   * - SLVT share after routing
+     - 10.5%
+     - 5.5%
+     -
+   * - Power, sustained workload; leakage
+     - 8.61 mW; 29.9 uW
+     - 137.42 mW for the block; 0.948 mW
+     -
+   * - Static IR drop, VDD and VSS
+     - 0.14% (worst rail)
+     - 0.94% and 1.92%
+     -
+
+The figures are those of run 034. Against the 1.125 GHz grade (release 1.3) the tile's setup slack is 1.3 ps smaller and
+the top's flat setup 6.0 ps smaller at a period 55.5 ps shorter.
