@@ -41,3 +41,5 @@ run,date,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2,n
 032,2026-12-21,adccal,sign-off,52.2,0,6.5,3,0,6068,"make signoff from a fresh clone of 0a4b63b: base SIGNOFF PASS, layout equal to run 030's; --release PASS"
 032,2026-12-21,adccal_eco,sign-off,31.1,0,6.5,3,0,6068,"make signoff from a fresh clone of 0a4b63b: ECO SIGNOFF PASS, every step passed, 88 min 6 s; --release PASS; hand-off of the ECO revision"
 033,2026-12-21,adccal_eco,census at 833.3 ps,-33.0,-12538.1,4.4,-,-,-,"release 1.3 layouts timed at the 1.2 GHz grade, flat: 988 of 87,563 endpoints fail (752 accumulator bits, 232 lag-sum terms, 3 bank inputs, 1 register read); hold passes"
+034,2026-12-21,adccal_tile_1200,sign-off,25.1,0,3.6,0,0,3281,"1.2 GHz grade, first trial closed: SIGNOFF PASS after its rows were recorded; scan enable inverters sized (SE slew 349 -> 230 ps); core of the 1.125 GHz tile"
+034,2026-12-21,adccal_1200,sign-off,13.9,0,9.3,-,0,6062,"1.2 GHz grade top from the ECO's sources: all checks pass but levels (tile's run then FAIL on record); frozen against the 1.125 GHz routed top passes; IR VSS 1.92% at 137.4 mW (placed estimate 1.91%)"
