@@ -1,26 +1,33 @@
-view_dir := build/view_checks
+# HANDOFF_GRADE picks the grade whose views are checked against its own routed levels, as
+# make handoff does.
+HANDOFF_GRADE ?= 1125
+view_suffix := $(if $(filter 1200,$(HANDOFF_GRADE)),_1200)
+view_dir := build/view_checks$(view_suffix)
 view_corners := ss ff
 view_levels := adccal adccal_tile
 
-# The views' slack at each port group must stay within 2% of the 888.8 ps period of the
-# routed level's, once the routed level's reconvergence credit is taken off, as no view can
-# carry it (scripts/view_compare.tcl). The view's arcs are tables interpolated on slew and
-# load, and it loses the wire beyond each pin.
-VIEW_TIMING_TOLERANCE ?= 17.8
+# The views' slack at each port group must stay within 2% of the grade's period (17.8 ps at
+# 888.8 ps, 16.7 ps at 833.3 ps) of the routed level's, once the routed level's reconvergence
+# credit is taken off, as no view can carry it (scripts/view_compare.tcl). The view's arcs are
+# tables interpolated on slew and load, and it loses the wire beyond each pin.
+view_period := $(if $(view_suffix),833.3,888.8)
+VIEW_TIMING_TOLERANCE ?= $(shell awk 'BEGIN { printf "%.1f", $(view_period) * 0.02 }')
 VIEW_PIN_TOLERANCE ?= 0.001
 
-# the top's revision that is handed off
+# the top's revision or grade that is handed off
+view_level.adccal := adccal$(view_suffix)
+view_level.adccal_tile := adccal_tile$(view_suffix)
 view_build.adccal = $(handoff_top)
-view_build.adccal_tile := build/adccal_tile
+view_build.adccal_tile := build/adccal_tile$(view_suffix)
 view_config.adccal = $(handoff_config)
-view_config.adccal_tile := adccal_tile
+view_config.adccal_tile := adccal_tile$(view_suffix)
 
 view_name.adccal := top
 view_name.adccal_tile := tile
-view_lef.adccal := build/handoff/adccal.lef
-view_lib.adccal := build/handoff/adccal
-view_lef.adccal_tile := build/adccal_tile/adccal_tile.lef
-view_lib.adccal_tile := build/adccal_tile/adccal_tile
+view_lef.adccal := build/handoff$(view_suffix)/adccal.lef
+view_lib.adccal := build/handoff$(view_suffix)/adccal
+view_lef.adccal_tile := $(view_build.adccal_tile)/adccal_tile.lef
+view_lib.adccal_tile := $(view_build.adccal_tile)/adccal_tile
 
 # damaged copies: clock-to-output and setup arcs of one pin each, and one pin moved along its edge
 view_fault_output.adccal := trim_strobe
@@ -43,12 +50,12 @@ view_signoff_report = $(firstword $(foreach run,build/signoff/$(view_config.$(1)
 
 # inputs of the routed session, whose figures are kept while newer than all of them and taken
 # from the same parasitics
-view_inputs = $(view_build.$(1))/6_final.odb $(call view_spef,$(1),$(2)) constraints/$(1).func.sdc flow/$(1)/setup.tcl \
-	flow/lib/open.tcl scripts/view_timing.tcl $(views.$(1))
+view_inputs = $(view_build.$(1))/6_final.odb $(call view_spef,$(1),$(2)) constraints/$(1).func.sdc flow/$(view_level.$(1))/setup.tcl \
+	flow/lib/open.tcl scripts/view_timing.tcl $(views.$(view_level.$(1)))
 view_routed = $(view_dir)/$(1)/routed_$(2).txt
 
 # one session: $(call view_session,LEVEL,CORNER,SIDE,FIGURES,LOG,MORE_VARIABLES)
-view_session = LEVEL=$(1) BUILD=$(view_build.$(1)) CORNER=$(call view_upper,$(2)) SIDE=$(3) FIGURES=$(4) $(6) \
+view_session = LEVEL=$(view_level.$(1)) BUILD=$(view_build.$(1)) CORNER=$(call view_upper,$(2)) SIDE=$(3) FIGURES=$(4) $(6) \
 	$(TIMING) $(5) scripts/view_timing.tcl > /dev/null
 
 # The timing view at one corner against the routed level: $(call view_timing,LEVEL,CORNER,LIBERTY,OUT,QUIET)
@@ -103,7 +110,7 @@ view-check-$(view_name.$(1))-faults:
 endef
 $(foreach level,$(view_levels),$(eval $(call view_rules,$(level))))
 
-# the top's hand-off views, and the tile's views for the top
+# the top's hand-off views, and the tile's views for the top, of the grade
 .PHONY: view-check view-check-faults
 view-check:
 	@status=0; $(foreach level,$(view_levels),$(MAKE) --no-print-directory view-check-$(view_name.$(level)) || status=1;) exit $$status

@@ -12,10 +12,57 @@ a capture (Interface chapter) and was made from the base's routed top by reconne
 cells, fill and base layers are those of the base and only the masks of the wiring layers and vias differ. Release 1.3
 hands off the ECO revision. The tile is the same in both.
 
+Speed grades
+------------
+
+The block also comes in two speed grades with the same outline, pins and pin shapes, so that a chip takes either in the
+same slot: the 1.125 GHz grade (release 1.3, base and ECO revisions) and the 1.2 GHz grade (release 1.4), whose top holds
+the ECO revision's logic. The grade's sign-off holds its ports, pin shapes, pin order and outline to the 1.125 GHz routed
+top, so the two LEF abstracts agree pin for pin. What differs is the timing: the Liberty views, the handed-off SDC files
+(``clk`` at 888.8 or 833.3 ps) and the netlists and parasitics. Integration tells the grades apart by the hand-off:
+``MANIFEST`` names the grade and its ``clk`` period, and the target refuses a functional SDC with another period. The
+block itself does not tell firmware its grade, because its registers read the same in both (Interface chapter).
+
+A chip that uses the 1.2 GHz grade must meet the following, where the 1.125 GHz grade asks less or the same:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 34 34
+
+   * - Item
+     - 1.125 GHz grade
+     - 1.2 GHz grade
+   * - ``clk`` period at the pin, at most
+     - 888.8 ps
+     - 833.3 ps, with ``axi_clk`` at 1666.6 ps
+   * - Jitter and skew of ``clk``, which the block's uncertainty covers
+     - 27 ps for setup, 8 ps for hold
+     - the same picoseconds at the faster clock
+   * - ``clk`` to ``axi_clk`` pin skew (section Clocks)
+     - within 40 ps either way
+     - the same
+   * - Neighbours' share outside the pins: ``obs_*`` in, ``trim_*`` out, ``pass_*`` in and out, ``s_axi_*`` and ``irq``
+     - 355, 445, 445 and 890 ps
+     - the same picoseconds, now of a shorter cycle, so the receive DSP, the trim receiver, the neighbouring lane and the
+       AXI interconnect must meet them at 1.2 GHz
+   * - Power of one copy, sustained workload (TT)
+     - 128.1 mW
+     - 137.4 mW
+   * - Static drop, top and tile, VDD / VSS (sign-off)
+     - 0.88 / 1.79% and 0.13 / 0.14%
+     - 0.94 / 1.92% and 0.14 / 0.12%, on the same bump grid
+   * - Scan
+     - 100 MHz shift, the same chains
+     - the same
+
+The 1.2 GHz grade's top uses 1.92% of its 2% on VSS with bumps on the 50 um grid of section Power; a chip that feeds the
+block less well than that grid, or runs it above 1.2 GHz, needs a new analysis. Release 1.4's figures are those of
+runs 034 and RUN_RELEASE.
+
 Clocks
 ------
 
-The block has two clock pins. ``clk`` is the core clock at 1.125 GHz. ``axi_clk`` is ``clk`` divided by two outside the
+The block has two clock pins. ``clk`` is the core clock at 1.125 GHz, or at 1.2 GHz in the 1.2 GHz grade. ``axi_clk`` is ``clk`` divided by two outside the
 block, and its rising edges must coincide with every other rising edge of ``clk`` at the pins. The block times every path
 between the two domains as a single core-cycle path and has no synchronizer between them.
 
@@ -271,6 +318,13 @@ the target's checks failing on a bad input. ``HANDOFF_ALLOW_UNSIGNED=1`` writes 
 says so in it. Release 1.1's views were written that way, because its top was not signed off. Release 1.2's and 1.3's
 were written without it (runs 029 and 032).
 
+``HANDOFF_GRADE=1200`` hands off the 1.2 GHz grade into ``build/handoff_1200``, from its own levels ``adccal_1200`` and
+``adccal_tile_1200`` and their sign-off runs. The grade's top is built from the ECO revision's sources, so it holds the
+capture-done interrupt in logic, and ``HANDOFF_REVISION`` does not apply to it. Its chain definitions and loop report
+come from ``make scan-shift GRADE=1200`` and ``make loop-report GRADE=1200``. The files keep the names below, because
+both grades have the same cell names, outline and pins. ``MANIFEST`` names the speed grade, and the target fails when a
+functional SDC file handed off does not give ``clk`` the grade's period, 888.8 ps at 1.125 GHz or 833.3 ps at 1.2 GHz.
+
 .. list-table::
    :header-rows: 1
    :widths: 22 44 34
@@ -324,12 +378,14 @@ Checks of the views
 ~~~~~~~~~~~~~~~~~~~
 
 ``make view-check`` holds the views of both levels to their routed layouts, and ``make view-check-faults`` shows each
-check failing on a view with one arc scaled, one setup constraint shifted by 100 ps or one pin moved by 2 um.
+check failing on a view with one arc scaled, one setup constraint shifted by 100 ps or one pin moved by 2 um. With
+``HANDOFF_GRADE=1200`` both targets check the 1.2 GHz grade's hand-off and tile views against the grade's routed levels.
 
 - The LEF's pins are compared with the routed DEF by name, layer, edge and position, and its size with the die.
 - Each level's ports are timed through its Liberty view with the same port budgets, one corner per session, and each
-  port group's worst setup and hold slack at SS and FF is compared with the routed level's. The tolerance is 17.8 ps (2%
-  of the period), which covers the interpolation of the view's tables on slew and load and the ports' own wire.
+  port group's worst setup and hold slack at SS and FF is compared with the routed level's. The tolerance is 2% of the
+  grade's period (17.8 ps at 1.125 GHz, 16.7 ps at 1.2 GHz), which covers the interpolation of the view's tables on
+  slew and load and the ports' own wire.
 
 The routed timing credits the clock path that an output's launching register shares with the register that its budget
 counts from. A Liberty view cannot carry that credit, so the view reads up to 43.6 ps less slack at SS and up to

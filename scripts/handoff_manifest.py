@@ -2,8 +2,12 @@ import argparse
 import hashlib
 import json
 import os
+import re
 import subprocess
 import sys
+
+# speed grades: the clock frequency and the period of clk in ps
+grades = {"1125": ("1.125 GHz", 888.8), "1200": ("1.2 GHz", 833.3)}
 
 parser = argparse.ArgumentParser(description="Writes the manifest of the hand-off views.")
 parser.add_argument("--dir", required=True)
@@ -15,6 +19,7 @@ parser.add_argument("--chosen", nargs=2, action="append", default=[], metavar=("
                     help="the sign-off run whose parasitics a level's views were made with, or '' for the flow's own")
 parser.add_argument("--note", action="append", default=[])
 parser.add_argument("--revision", default="", help="the revision of the design that the views are of")
+parser.add_argument("--grade", default="1125", choices=sorted(grades), help="the speed grade that the views are of")
 parser.add_argument("--allow-unsigned", default="0")
 args = parser.parse_args()
 
@@ -146,6 +151,31 @@ for name, source in args.file:
         continue
     rows.append((sha256(path), os.path.getsize(path), name, source))
 
+# speed grade
+# Every functional SDC handed off must give clk the grade's period, which the level's setup
+# file passes to the constraints. A wrong level would hand off the other grade's constraints.
+frequency, period = grades[args.grade]
+checked = []
+for name, _ in args.file:
+    path = os.path.join(args.dir, name)
+    if not name.endswith(".func.sdc") or not os.path.isfile(path):
+        continue
+    text = open(path).read()
+    units = re.search(r"^set_units\b.*-time (\w+)", text, re.M)
+    clock = re.search(r"^create_clock -name clk -period ([0-9.]+)", text, re.M)
+    scale = {"ps": 1.0, "ns": 1000.0}.get(units.group(1) if units else "ns")
+    if clock is None or scale is None:
+        faults.append(f"{path} gives no period of clk in ps or ns")
+        continue
+    found = float(clock.group(1)) * scale
+    if abs(found - period) > 0.05:
+        faults.append(f"{path} gives clk a period of {found:g} ps, not the {period:g} ps of the {frequency} grade")
+    checked.append(name)
+if not checked:
+    faults.append(f"no functional SDC among the files, so the period of the {frequency} grade is unchecked")
+
+if checked:
+    print(f"  speed grade {frequency}: clk period {period:g} ps in {', '.join(checked)}")
 for line in signoff_lines:
     print(line)
 if ignored:
@@ -158,6 +188,8 @@ if faults:
 
 with open(os.path.join(args.dir, "MANIFEST.new"), "w") as manifest:
     manifest.write(f"Hand-off views of adccal (make handoff)\n")
+    manifest.write(f"Speed grade: {frequency}, clk period {period:g} ps, as the functional SDC files give it "
+                   f"({', '.join(checked)})\n")
     if args.revision:
         manifest.write(f"Revision: {args.revision}\n")
     manifest.write(f"Commit: {commit}, tree {state}\n")
