@@ -204,7 +204,7 @@ invariant_job = printf '%s\n' '[options]' 'mode prove' 'multiclock on' '' '[engi
 # run: $(call invariant_run,NAME,JOB,RTL,VERDICT)
 invariant_run = mkdir -p $(invariant_dir); $(call invariant_job,$(1),$(3)) > $(invariant_dir)/$(2).sby; \
 	start=$$(date +%s); timeout 1200 sby -f -d $(invariant_dir)/$(2) $(invariant_dir)/$(2).sby > $(invariant_dir)/$(2).log 2>&1; \
-	status=$$?; grep -h 'summary: engine_0\|failed assertion\|DONE' $(invariant_dir)/$(2).log | sed 's/^SBY [0-9:]* \[[^]]*\] //'; \
+	status=$$?; grep -h 'summary: engine_0\|failed assertion\|DONE' $(invariant_dir)/$(2).log | sed 's/^SBY *[0-9:]* \[[^]]*\] //'; \
 	echo "$(1) invariant $(2): exit $$status, $$(( $$(date +%s) - start )) s"; \
 	grep -q 'DONE ($(4), rc=' $(invariant_dir)/$(2).log
 
