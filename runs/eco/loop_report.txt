@@ -1,5 +1,5 @@
 Accumulator feedback paths of adccal at SS, written by scripts/loop_report.tcl (make loop-report). Parasitics: adccal 6_final, extracted; adccal_tile 6_final, extracted.
-Netlists: build/adccal_eco/6_final.v, build/adccal_tile/6_final.v. Constraints: constraints/adccal.func.sdc.
+Netlists: build/adccal_eco/6_final.v, build/adccal_tile/6_final.v. Constraints: constraints/adccal.func.sdc, clk period 888.8 ps.
 
 Accumulators expected: 384 (L = 3). With a feedback path: 384.
 Worst feedback slack: 38.7 ps, u_tile0 slice 3 S5, bit 10 to bit 27.
