@@ -244,7 +244,7 @@ below were found in the plan; the plan and the limits carry each fix.
        repair files of its own under ``flow/``, shares the library and one set of constraints, and would take an RTL
        change only as a patch of its own after the ECO's.
      - The release run: the 1.125 GHz GDS and final DEF against release 1.3's hashes (``make layouts-1.3``)
-     - See the release record of 1.4.
+     - Passes: the GDS and final DEF of the 1.125 GHz tile, base top and ECO top equal release 1.3's (run 035).
    * - S2
      - Port budgets scaled with the period relax the block at the chip: the 355 ps ``obs_*`` budget is the DSP's clock
        to output, offset and wire, which do not shrink, so a DSP that meets 350 ps would fail by 7 ps against a block

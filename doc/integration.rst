@@ -57,7 +57,7 @@ A chip that uses the 1.2 GHz grade must meet the following, where the 1.125 GHz 
 
 The 1.2 GHz grade's top uses 1.92% of its 2% on VSS with bumps on the 50 um grid of section Power; a chip that feeds the
 block less well than that grid, or runs it above 1.2 GHz, needs a new analysis. Release 1.4's figures are those of
-runs 034 and RUN_RELEASE.
+runs 034 and 035.
 
 Clocks
 ------

@@ -1424,5 +1424,5 @@ drop was estimated on the grade's first placed top, before any closure spent pow
      - 0.94% and 1.92%
      -
 
-The figures are those of run 034. Against the 1.125 GHz grade (release 1.3) the tile's setup slack is 1.3 ps smaller and
+The figures are those of run 034, whose layouts run 035 rebuilt file for file. Against the 1.125 GHz grade (release 1.3) the tile's setup slack is 1.3 ps smaller and
 the top's flat setup 6.0 ps smaller at a period 55.5 ps shorter.

@@ -43,3 +43,8 @@ run,date,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2,n
 033,2026-12-21,adccal_eco,census at 833.3 ps,-33.0,-12538.1,4.4,-,-,-,"release 1.3 layouts timed at the 1.2 GHz grade, flat: 988 of 87,563 endpoints fail (752 accumulator bits, 232 lag-sum terms, 3 bank inputs, 1 register read); hold passes"
 034,2026-12-21,adccal_tile_1200,sign-off,25.1,0,3.6,0,0,3281,"1.2 GHz grade, first trial closed: SIGNOFF PASS after its rows were recorded; scan enable inverters sized (SE slew 349 -> 230 ps); core of the 1.125 GHz tile"
 034,2026-12-21,adccal_1200,sign-off,13.9,0,9.3,-,0,6062,"1.2 GHz grade top from the ECO's sources: all checks pass but levels (tile's run then FAIL on record); frozen against the 1.125 GHz routed top passes; IR VSS 1.92% at 137.4 mW (placed estimate 1.91%)"
+035,2026-12-21,adccal_tile,sign-off,26.4,0,3.9,0,0,3250,"make signoff from a fresh clone of b15ccdd: SIGNOFF PASS, GDS and final DEF equal release 1.3's"
+035,2026-12-21,adccal,sign-off,52.2,0,6.5,3,0,6068,"make signoff from a fresh clone of b15ccdd: base SIGNOFF PASS, layout equal to release 1.3's"
+035,2026-12-21,adccal_eco,sign-off,31.1,0,6.5,3,0,6068,"make signoff from a fresh clone of b15ccdd: ECO SIGNOFF PASS, layout equal to release 1.3's; hand-off of the 1.125 GHz ECO revision"
+035,2026-12-21,adccal_tile_1200,sign-off,25.1,0,3.6,0,0,3281,"make signoff from a fresh clone of b15ccdd: SIGNOFF PASS, layout equal to run 034's; --release PASS"
+035,2026-12-21,adccal_1200,sign-off,13.9,0,9.3,-,0,6062,"make signoff from a fresh clone of b15ccdd: SIGNOFF PASS, layout equal to run 034's; --release PASS; 142 min 3 s, two invariant steps failed on their log filter and passed again at 1d78ed1; hand-off of the 1.2 GHz grade"

@@ -3,14 +3,18 @@
 Briarwood-ADCCAL is the background calibration engine of one receive lane of a USB4 v2 retimer. It watches the lane's
 64-slice time-interleaved ADC through the receive DSP, accumulates per-slice statistics over windows of up to 2^24 beats,
 and trims each slice's offset, gain and sampling skew through a 16-bit trim write port while traffic runs. It is hardened
-in ASAP7 at 1.125 GHz as eight copies of the statistics tile `adccal_tile` and a top `adccal` that holds the feeder, the
-drain, the LMS sequencer, the AXI4-Lite registers, the pass-through bus and all seven SRAM macros. Both levels hold spare
-cells, and release 1.3 hands off the top's ECO revision, which adds an interrupt at the end of a capture in metal alone.
+in ASAP7 as eight copies of the statistics tile `adccal_tile` and a top `adccal` that holds the feeder, the drain, the
+LMS sequencer, the AXI4-Lite registers, the pass-through bus and all seven SRAM macros. Both levels hold spare cells.
+The block comes in two speed grades in the same outline with the same pins: the 1.125 GHz grade of release 1.3, whose
+top's ECO revision adds an interrupt at the end of a capture in metal alone, and the 1.2 GHz grade of release 1.4, built
+from the ECO revision's sources.
 
 ![Routed top: two rows of four tiles around the spine, capture macros in the north half of the east region and result banks in the south half](doc/images/adccal_routed.png)
 
 The picture is the routed top of release 1.3's ECO revision, drawn by `flow/lib/picture.tcl` (`make adccal_eco-picture`)
-from the layout of run 032; the routed tile is in `doc/images/adccal_tile_routed.png`.
+from the layout of run 032; the routed tile is in `doc/images/adccal_tile_routed.png`. The 1.2 GHz grade's routed top,
+drawn the same way by `make top_1200` from the layout of run 035, is `doc/images/adccal_1200_routed.png`: the same
+floorplan, macros and pins.
 
 ## Releases
 
@@ -23,12 +27,67 @@ commit, and `make signoff` rebuilds it from that commit alone.
 | 1.1 | `ba95f5a` | run 027, `make signoff` from a fresh clone of `66a325a` | Hold repair recovered at its cause (runs 025, 026): 3,219 hold-repair cells in all against 16,494, the tile's port budgets taken from the routed top, the top's chains regrouped by clock leaf, 1.51 mW less power. The block's interface is unchanged. The top is not signed off: its gate-level simulation failed from one random start, on a testbench that counted the power-up reset one edge early (run 027). |
 | 1.2 | `e383a12` | run 029, `make signoff` from a fresh clone of `311c9d7` | The testbench counts the power-up reset from the first edge that samples it (run 028), and both levels are signed off. The invariants behind the top's two surviving mutants were proved from reset, but their equivalence proofs ended undecided, so both stay survivors. RTL, layouts and interface unchanged. |
 | 1.3 | `0384e35` | run 032, `make signoff` from a fresh clone of `0a4b63b`, hand-off from `f20ad5d` | Spare cells in both levels (run 030), and the top's ECO revision with a capture-done interrupt, made in metal on the base's routed top (run 031). The tile, the base top and the ECO top are signed off, and the ECO revision is handed off. |
+| 1.4 | REL14COMMIT | run 035, `make signoff` from a fresh clone of `b15ccdd` (its two invariant steps again at `1d78ed1`), hand-off from `3e6033c` | The 1.2 GHz grade in the same outline with the same pins (runs 033, 034): its tile and top are signed off, the top built from the ECO revision's sources and held to the 1.125 GHz routed top's pins and outline. The 1.125 GHz grade is rebuilt with layouts equal to release 1.3's and signed off again. Either grade is handed off. |
 
 The commits after `66a325a` up to `ba95f5a` change only documents and run records, which `make signoff` does not read.
 The commits after `311c9d7` up to `e383a12` likewise change only documents and run records. After `0a4b63b` up to
 `0384e35`, release 1.3 changes the hand-off's scan chain check and manifest line (`b1532b1`, `f20ad5d`, neither read by
-`make signoff`), the documents, the run records and the layout pictures. The commits after `e383a12` and `0384e35` only
-name them here.
+`make signoff`), the documents, the run records and the layout pictures. After `b15ccdd` up to REL14COMMIT, release 1.4
+changes the hand-off and view check so that they serve either grade (`cfa430a`, not run by `make signoff`), the log
+filter of the invariant steps (`1d78ed1`, below), the 1.125 GHz flat timing and loop reports that now name the period
+(`3e6033c`), the documents, the run records, the tool table and the layout pictures. The commits after `e383a12`, `0384e35` and REL14COMMIT only name them here.
+
+## Release 1.4
+
+Release 1.4 adds the 1.2 GHz grade: the same function at 833.3 ps, in the same outline with the same pins at the same
+places, so that the chip can take either grade in the same slot. Its levels are `adccal_tile_1200` and `adccal_1200`,
+with sign-off configurations of their own that include the grade's locked limits. Its tile is the base tile's RTL,
+judged by the base testbench, and its top is built from the ECO revision's sources, so the capture-done interrupt is
+logic there and the ECO's patched testbench judges it. Both levels give **SIGNOFF PASS** with `signoff/pending` empty,
+and their release bars pass (run 035). The grade's top keeps the ports, pin shapes, pin order and outline of the 1.125 GHz routed top in
+sign-off's `[frozen]` check. The 1.125 GHz grade stays exactly as released: its RTL, flow files, settings, spares and
+ECO are unchanged, and its tile, base top and ECO top are rebuilt with GDS and final DEF equal to release 1.3's
+(`make layouts-1.3`) and signed off again. Every step of `make signoff` passed but the two invariant steps, whose proofs
+and faults came out as they should while their verdict missed the lines: the make rule's filter did not strip the proof
+tool's time stamp before ten in the morning. The filter was fixed (`1d78ed1`) and those two steps passed when run again
+in the same clone; no whole fresh-clone run was made after the fix.
+
+The grade was closed by implementation alone. A census of release 1.3's layouts at 833.3 ps (run 033) found 988 failing
+endpoints, almost all accumulator carry chains and the lag-sum terms feeding them; the flow aimed at 833.3 ps closed them
+in the first placed trial (run 034), with no RTL change, useful skew or register move. Three faults of that trial were
+fixed in the grade's own files: the tile takes the 1.125 GHz tile's core rather than one sized from its cells, the hold
+stage sizes the scan enable tree's inverters too, and the top keeps 565 ps outside each tile pin (the tile keeps the
+same 268 ps behind its pins). One set of constraints serves both grades and takes the period from the grade.
+
+## Speed grades
+
+Setup at SS and hold at FF with 5% OCV and 27 / 8 ps of uncertainty; power at TT on the sustained workload. The 1.125 GHz
+figures are release 1.3's (run 032), whose layouts release 1.4 rebuilds unchanged; the 1.2 GHz figures are run 034's,
+which the release run repeats (run 035).
+
+| Figure | 1.125 GHz grade (888.8 ps) | 1.2 GHz grade (833.3 ps) | Where |
+|---|---|---|---|
+| Configurations | `adccal_tile`, `adccal`, `adccal_eco` | `adccal_tile_1200`, `adccal_1200` | `signoff/` |
+| Top's sources | base RTL; ECO revision in metal | the ECO revision's sources | |
+| Tile: cell area, utilization | 3,249.5 um2, 64.0% | 3,280.9 um2, 64.6% | sign-off `placement` |
+| Tile: SLVT share, hold-repair cells | 10.3%, 139 | 10.5%, 124 | `make vt-final`, hold stage |
+| Tile: setup, hold | +26.4, +3.9 ps | +25.1, +3.6 ps | sign-off `slack` |
+| Tile: power, leakage | 8.035 mW, 26.8 uW | 8.614 mW, 29.9 uW | sign-off `power` |
+| Tile: IR drop VDD / VSS | 0.13 / 0.14% | 0.14 / 0.12% | sign-off `ir` |
+| Tile: clock insertion, skew SS / FF | 180.1 ps, 12.2 / 11.7 ps | 178.4 ps, 10.8 / 9.9 ps | `make clock-report` |
+| Top: cell area, SLVT share, hold-repair cells | 6,068.2 um2, 6.1%, 2,286 | 6,062.1 um2, 5.5%, 2,403 | sign-off, `make vt-final` |
+| Top: setup, hold | base +52.2, ECO +31.1; +6.5 ps | +13.9, +9.3 ps | sign-off `slack` |
+| Block power; top's leakage | 128.14 mW (ECO 128.15); 0.956 mW | 137.42 mW; 0.948 mW | sign-off `power` |
+| Top: IR drop VDD / VSS (limit 2%) | 0.88 / 1.79% | 0.94 / 1.92% | sign-off `ir` |
+| Top: `clk` insertion, skew SS / FF | 366.3 ps, 25.7 / 15.6 ps | 359.3 ps, 21.4 / 24.5 ps | `make clock-report` |
+| Flat: setup at SS, hold at FF | +22.5, +4.4 ps | +16.5, +3.8 ps | `make flat-timing` |
+| Accumulator loops | 384 of 384, worst +38.7 ps | 384 of 384, worst +37.8 ps | `make loop-report` |
+| Outline, pins | 448.52 x 179.82 um, tiles 72.306 x 72.360 um | the same; `frozen` against the 1.125 GHz routed top passes | sign-off `goals`, `frozen` |
+| Gate-level simulation; mutants, all and control | 24 of 24 at each level; tile 30 of 30 and 20 of 20, top 29 of 30 and 19 of 20 | the same | sign-off `gatesim`, `mutants` |
+
+The 1.2 GHz grade's VSS drop leaves 0.08 points of the top's 2%. It was estimated on the grade's first placed top before
+any closure work (`make ir-estimate ir_level=adccal_1200`): 1.91% at 138.9 mW, with 2% reached at about 145.8 mW, so
+about 7 mW was left for closure, and none of it was needed.
 
 ## Release 1.3
 
@@ -112,36 +171,42 @@ falls one AXI edge late fails it (`make late-irq-fault REVISION=eco`).
 
 ## Closed and open
 
-Closed in 1.3: spare cells in both levels, counted against the Specification by the layout check (run 030); the
-capture-done interrupt as a metal-only ECO of the top, with its own sign-off configuration, `[frozen]` table and goals
-(run 031); the sign-off of the tile, the base top and the ECO top with an empty pending list, their release bars, the
-project's scripts on both revisions, and the hand-off of the ECO revision without the unsigned note (run 032); the
-`irq` check's lenience after a later core reset first sampled at an even edge, in the ECO's bench; a fresh review of the
-spare plan and the ECO, whose five findings are in the review table (E1 to E5).
+Closed in 1.4: the census of release 1.3 at 833.3 ps by path class (run 033); the 1.2 GHz grade's two levels with
+their own setup, floorplan, clock and repair files, one set of constraints whose period follows the grade, spare cells
+counted by the layout check, and the drop estimate on its first placed top (run 034); the grade's sign-off with an
+empty pending list, `[frozen]` against the 1.125 GHz routed top, and the project's scripts on it (runs 034 and
+run 035); the 1.125 GHz layouts rebuilt equal to release 1.3's; the hand-off of either grade; CI's early sign-off of
+the grade's levels and its drop-in check; S1 to S5 in the review table. Closed in 1.3: spare cells in both levels, the
+ECO revision with its own configuration, `[frozen]` table and goals, and its hand-off (runs 030 to 032).
 
 Open:
 
-- Two mutants of the top survive the sign-off check in both revisions: `u_capture3.read_pending` and
-  `u_regs.capture_wait` stuck at 1. The equivalence proofs from reset ended undecided (`make mutant-proofs`, run 028), so
-  neither is settled. The invariant on which each rests is proved from reset by an open tool (`make invariants`, on both
-  revisions). No port of the top differs under either, so no test through the ports can catch them, and the sign-off's
-  design check refuses a bench that reaches inside the design.
+- Two mutants of the top survive the sign-off check in both revisions and in the 1.2 GHz grade: `u_capture3.read_pending`
+  and `u_regs.capture_wait` stuck at 1. The equivalence proofs from reset ended undecided (`make mutant-proofs`, run
+  028), so neither is settled. The invariant on which each rests is proved from reset by an open tool (`make
+  invariants`, on both revisions). No port of the top differs under either, so no test through the ports can catch
+  them, and the sign-off's design check refuses a bench that reaches inside the design.
+- The 1.2 GHz grade's top drops 1.92% on VSS against its 2%. The drop follows the block's power, and reaches 2% at
+  about 143 mW by the placed estimate, so a later change that adds about 6 mW uses up the headroom.
+- The block cannot tell firmware its grade: `ID` and every register read the same in both grades (Interface chapter).
 - Every observation input of the top takes two hold cells where one leaves it 0.5 ps short of the 10 ps margin. Ends fed
   from input ports lost at most 5 ps to sign-off in release 1.0, so a smaller margin there, or a lead of a few ps at
-  those registers, would take about 640 cells off. Neither was run (run 026).
+  those registers, would take about 640 cells off in each grade. Neither was run (run 026).
 - The base revision's bench, which is locked, still judges `irq` one AXI edge late after a later core reset first
-  sampled at an even edge. The ECO's bench judges it exactly. The bench's `CAL_EN` predictor is up to three cycles
-  stricter than the interface allows, and the RTL meets it (run 028). The bench's `capture` run reports no sum checked
-  ("sums checked 0") in both revisions; it was left as it is.
+  sampled at an even edge. The ECO's bench, which also judges the 1.2 GHz grade, judges it exactly. The bench's
+  `CAL_EN` predictor is up to three cycles stricter than the interface allows, and the RTL meets it (run 028). The
+  bench's `capture` run reports no sum checked ("sums checked 0") in both revisions; it was left as it is.
 - DRC runs on a sample of 10 um windows; release 1.0's runs covered 60 of the tile's 64 windows and 268 of the top's 810
-  (run 023). Release 1.3 was checked on the draws of its own sign-off and release runs (run 032).
+  (run 023). Release 1.4 was checked on the draws of its own sign-off and release runs (run 035).
 - The Liberty view of the top is pessimistic by the clock reconvergence credit on the AXI outputs (up to 43.6 ps at SS
-  and 27.9 ps at FF, run 032), and leaves out the mode `shift` and the crossings inside the block (Integration chapter).
-  The delivered SDC is compared with its source at SS only. The reset ports are compared for presence only.
+  and 27.9 ps at FF in release 1.3, run 032), and leaves out the mode `shift` and the crossings inside the block
+  (Integration chapter). The delivered SDC is compared with its source at SS only. The reset ports are compared for
+  presence only.
 - Cells in the edge rows reach 0.023 um past the die on the north and south edges; the Integration chapter asks for a
   0.1 um gap there.
-- Figures that rest on the SRAM views, which have typical timing and assumed power only, are estimates. The bumps are
-  modelled as single points on the M9 straps.
+- Figures that rest on the SRAM views, which have typical timing and assumed power only, are estimates; the 1.2 GHz
+  grade's macro power is the 1.125 GHz allowance scaled by the clock. The bumps are modelled as single points on the M9
+  straps.
 - The top's global route leaves a few gcell edges of the spine one track over the router's reserve; detailed routing
   ends with no marker.
 
@@ -157,17 +222,23 @@ faults, the proofs of the two mutant invariants with their faults, the tile's fl
 gate (unconstrained endpoints, names that match nothing, illegal macros, unconnected supplies), the equivalence proof of
 the placed tile, the early sign-off of both levels, the layout check of the placed tile, and the top's floorplan and
 placement with its layout check, a damaged copy that must fail it, and at each level a copy without one spare cluster
-that must fail it. From a fresh clone of `0a4b63b` with an empty HOME its sixteen steps passed in 18 min 53 s, while a
-`make signoff` shared the machine.
+that must fail it. For the 1.2 GHz grade it adds the early sign-off of the placed tile and of the top's netlist, the
+top's placement, and the drop-in check: sign-off's `frozen` check of the placed grade against the placed 1.125 GHz top
+(ports, pin shapes, pin order, outline), and a copy with one pin moved that must fail it. From a fresh clone of
+`f1cbb90` with an empty HOME its twenty steps passed in 24 min 8 s, while a sign-off of the 1.2 GHz tile and then a
+`make signoff` shared the machine; the grade's four steps took 7 min 34 s of that. The sixteen steps of release 1.3 took 18 min 53 s then. Nothing was moved to `make signoff` for the grade; the twenty steps
+were not timed on an idle machine.
 
 The release flow is
 
-    make signoff     # every level and the ECO to GDS, the three whole sign-off runs and the project's scripts on both revisions
-    make handoff     # the hand-off views of the ECO revision into build/handoff, from the signed-off layouts
+    make signoff     # every level, the ECO and the 1.2 GHz grade to GDS, the five whole sign-off runs and the project's scripts on each
+    make handoff     # the hand-off views of the 1.125 GHz ECO revision into build/handoff, from the signed-off layouts
     make view-check  # the views against the routed levels
 
 `make signoff` ends with a summary in `build/signoff_all/summary.txt` and fails when any step fails, times out or prints
-no verdict. At release 1.3 every step passes (run 032). `HANDOFF_REVISION=base` hands off the base revision instead.
+no verdict. It also compares the 1.125 GHz GDS and final DEF with release 1.3's (`make layouts-1.3`). At release 1.4
+every step passes (run 035). `HANDOFF_REVISION=base` hands off the 1.125 GHz base revision instead, and
+`HANDOFF_GRADE=1200` the 1.2 GHz grade into `build/handoff_1200`; `make view-check HANDOFF_GRADE=1200` checks its views.
 Other targets:
 
 | Target | What it does |
@@ -176,6 +247,10 @@ Other targets:
 | `make adccal_tile-signoff`, `make adccal-signoff` | the whole sign-off run of a level |
 | `make adccal_eco`, `make adccal_eco-signoff` | the ECO revision from the base's routed top (with its patched copy under `build/eco` and its RTL synthesized again), and its whole sign-off run |
 | `REVISION=eco` | the project's scripts below on the ECO revision, with their reports under `runs/eco` |
+| `make tile_1200`, `make top_1200`, `make adccal_tile_1200-signoff`, `make adccal_1200-signoff` | the 1.2 GHz grade's levels to GDS, and their whole sign-off runs |
+| `GRADE=1200` | the project's scripts below on the 1.2 GHz grade, with their reports under `runs/grade_1200` |
+| `make grade-census REVISION=eco`, `make ir-estimate ir_level=adccal_1200` | release 1.3's layouts by path class at 833.3 ps, and the static drop of a placed top scaled by the 1.125 GHz sign-off |
+| `make layouts-1.3`, `make drop-in`, `make drop-in-fault` | the 1.125 GHz layouts against release 1.3's hashes, and the placed grade's pins and outline against the placed 1.125 GHz top, with a moved pin that must fail |
 | `make eco-timing`, `make revision-check`, `make late-irq-fault REVISION=eco` | the new flop's skew and slack, the ECO's bench on both revisions' final netlists, and a late `irq` clear that must fail |
 | `make LEVEL-check-spare-fault` | the layout check of a placed level without spare cluster c4, which must fail |
 | `make flat-timing`, `make loop-report` | flat timing across the levels at SS and FF, and the accumulator loop report |
@@ -193,8 +268,8 @@ Other targets:
 | `make tile-budgets`, `make hold-correlation`, `make hold-cells` | the tile's least port delays from the routed top, the hold stage's estimate against sign-off of a release build, and the kit's buffers from its Liberty |
 | `make handoff-faults`, `make view-check-faults`, `make scan-shift-faults`, `make hold-census-fault`, `make power-split-fault`, `make hold-cells-fault` | each own check on its bad inputs, which must fail |
 
-Every stage saves a database under `build/LEVEL/` (the ECO revision under `build/adccal_eco/`) and reruns only when the
-content of its inputs changes. The hand-off
+Every stage saves a database under `build/LEVEL/` (the ECO revision under `build/adccal_eco/`, the 1.2 GHz grade under
+`build/adccal_tile_1200/` and `build/adccal_1200/`) and reruns only when the content of its inputs changes. The hand-off
 views, what they hold and what they leave out are described in the Integration chapter (Hand-off views).
 
 ## Tools
