@@ -27,15 +27,15 @@ commit, and `make signoff` rebuilds it from that commit alone.
 | 1.1 | `ba95f5a` | run 027, `make signoff` from a fresh clone of `66a325a` | Hold repair recovered at its cause (runs 025, 026): 3,219 hold-repair cells in all against 16,494, the tile's port budgets taken from the routed top, the top's chains regrouped by clock leaf, 1.51 mW less power. The block's interface is unchanged. The top is not signed off: its gate-level simulation failed from one random start, on a testbench that counted the power-up reset one edge early (run 027). |
 | 1.2 | `e383a12` | run 029, `make signoff` from a fresh clone of `311c9d7` | The testbench counts the power-up reset from the first edge that samples it (run 028), and both levels are signed off. The invariants behind the top's two surviving mutants were proved from reset, but their equivalence proofs ended undecided, so both stay survivors. RTL, layouts and interface unchanged. |
 | 1.3 | `0384e35` | run 032, `make signoff` from a fresh clone of `0a4b63b`, hand-off from `f20ad5d` | Spare cells in both levels (run 030), and the top's ECO revision with a capture-done interrupt, made in metal on the base's routed top (run 031). The tile, the base top and the ECO top are signed off, and the ECO revision is handed off. |
-| 1.4 | REL14COMMIT | run 035, `make signoff` from a fresh clone of `b15ccdd` (its two invariant steps again at `1d78ed1`), hand-off from `3e6033c` | The 1.2 GHz grade in the same outline with the same pins (runs 033, 034): its tile and top are signed off, the top built from the ECO revision's sources and held to the 1.125 GHz routed top's pins and outline. The 1.125 GHz grade is rebuilt with layouts equal to release 1.3's and signed off again. Either grade is handed off. |
+| 1.4 | `a710dc9` | run 035, `make signoff` from a fresh clone of `b15ccdd` (its two invariant steps again at `1d78ed1`), hand-off from `3e6033c` | The 1.2 GHz grade in the same outline with the same pins (runs 033, 034): its tile and top are signed off, the top built from the ECO revision's sources and held to the 1.125 GHz routed top's pins and outline. The 1.125 GHz grade is rebuilt with layouts equal to release 1.3's and signed off again. Either grade is handed off. |
 
 The commits after `66a325a` up to `ba95f5a` change only documents and run records, which `make signoff` does not read.
 The commits after `311c9d7` up to `e383a12` likewise change only documents and run records. After `0a4b63b` up to
 `0384e35`, release 1.3 changes the hand-off's scan chain check and manifest line (`b1532b1`, `f20ad5d`, neither read by
-`make signoff`), the documents, the run records and the layout pictures. After `b15ccdd` up to REL14COMMIT, release 1.4
+`make signoff`), the documents, the run records and the layout pictures. After `b15ccdd` up to `a710dc9`, release 1.4
 changes the hand-off and view check so that they serve either grade (`cfa430a`, not run by `make signoff`), the log
 filter of the invariant steps (`1d78ed1`, below), the 1.125 GHz flat timing and loop reports that now name the period
-(`3e6033c`), the documents, the run records, the tool table and the layout pictures. The commits after `e383a12`, `0384e35` and REL14COMMIT only name them here.
+(`3e6033c`), the documents, the run records, the tool table and the layout pictures. The commits after `e383a12`, `0384e35` and `a710dc9` only name them here.
 
 ## Release 1.4
 
