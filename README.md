@@ -35,7 +35,8 @@ The commits after `311c9d7` up to `e383a12` likewise change only documents and r
 `make signoff`), the documents, the run records and the layout pictures. After `b15ccdd` up to `a710dc9`, release 1.4
 changes the hand-off and view check so that they serve either grade (`cfa430a`, not run by `make signoff`), the log
 filter of the invariant steps (`1d78ed1`, below), the 1.125 GHz flat timing and loop reports that now name the period
-(`3e6033c`), the documents, the run records, the tool table and the layout pictures. The commits after `e383a12`, `0384e35` and `a710dc9` only name them here.
+(`3e6033c`), the documents, the run records, the tool table and the layout pictures. The commits after `e383a12` and `0384e35` only name them here; those after `a710dc9` name it and add the CI time of
+`ef4b216`.
 
 ## Release 1.4
 
@@ -226,8 +227,9 @@ that must fail it. For the 1.2 GHz grade it adds the early sign-off of the place
 top's placement, and the drop-in check: sign-off's `frozen` check of the placed grade against the placed 1.125 GHz top
 (ports, pin shapes, pin order, outline), and a copy with one pin moved that must fail it. From a fresh clone of
 `f1cbb90` with an empty HOME its twenty steps passed in 24 min 8 s, while a sign-off of the 1.2 GHz tile and then a
-`make signoff` shared the machine; the grade's four steps took 7 min 34 s of that. The sixteen steps of release 1.3 took 18 min 53 s then. Nothing was moved to `make signoff` for the grade; the twenty steps
-were not timed on an idle machine.
+`make signoff` shared the machine; the grade's four steps took 7 min 34 s of that. The sixteen steps of release 1.3 took 18 min 53 s then. Nothing was moved to `make signoff` for the grade. From a fresh clone of
+`ef4b216` on an otherwise idle machine, with an empty HOME and no other environment, the twenty steps passed in 21 min 1 s,
+the grade's four in 7 min 27 s.
 
 The release flow is
 
