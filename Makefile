@@ -7,13 +7,16 @@ FORCE:
 
 LEVELS := adccal_tile adccal
 design_json.adccal_tile := designs/adccal_tile.json
-design_json.adccal := design.json
 early_out.adccal_tile := build/signoff_early_tile
 early_out.adccal := build/signoff_early_top
 views.adccal := build/adccal_tile/adccal_tile.lef build/adccal_tile/adccal_tile_ss.lib build/adccal_tile/adccal_tile_tt.lib build/adccal_tile/adccal_tile_ff.lib
 
-# The 1.2 GHz grade: a level of its own for the tile and the top, with the same design names
-# and constraints. Its tile is the base tile; its top is built from the ECO revision's sources.
+# the tops of both grades, built from the ECO revision's sources in a patched copy (eco.mk)
+eco_copy := build/eco
+design_json.adccal := $(eco_copy)/design.json
+
+# The 1.2 GHz grade: a level of its own for the tile and the top, with the same design names,
+# constraints and flow files. Its setup files take the 1.125 GHz levels' and set the grade.
 GRADE_LEVELS := adccal_tile_1200 adccal_1200
 grade_build := build/grade_1200
 design.adccal_tile_1200 := adccal_tile
@@ -26,23 +29,8 @@ early_out.adccal_tile_1200 := build/signoff_early_tile_1200
 early_out.adccal_1200 := build/signoff_early_top_1200
 views.adccal_1200 := build/adccal_tile_1200/adccal_tile.lef build/adccal_tile_1200/adccal_tile_ss.lib build/adccal_tile_1200/adccal_tile_tt.lib build/adccal_tile_1200/adccal_tile_ff.lib
 
-# The top comes in two revisions: the base, and the ECO that adds the capture-done interrupt in
-# metal. REVISION picks the one that the project's scripts judge, HANDOFF_REVISION the one that
-# is handed off.
-REVISION ?= base
-HANDOFF_REVISION ?= eco
-top_build.base := build/adccal
-top_build.eco := build/adccal_eco
-top_config.base := adccal
-top_config.eco := adccal_eco
-level_build.adccal_tile := build/adccal_tile
-level_build.adccal := $(top_build.$(REVISION))
-level_build.adccal_tile_1200 := build/adccal_tile_1200
-level_build.adccal_1200 := build/adccal_1200
-
-# GRADE picks the speed grade that the project's scripts judge. At 1200 the grade's own levels
-# stand in for the tile and the top whatever REVISION says, and the top is judged by the ECO
-# revision's sources and bench, from which it is built.
+# GRADE picks the speed grade whose levels the project's scripts judge, with their reports
+# under runs/grade_1200 at 1200. Both grades' tops have the same sources and bench.
 GRADE ?= 1125
 ifeq ($(filter 1125 1200,$(GRADE)),)
 $(error GRADE is 1125 or 1200, not '$(GRADE)')
@@ -51,11 +39,10 @@ grade_suffix := $(if $(filter 1200,$(GRADE)),_1200)
 tile_level := adccal_tile$(grade_suffix)
 top_level := adccal$(grade_suffix)
 
-revision_dir := $(if $(grade_suffix),/grade_1200,$(if $(filter eco,$(REVISION)),/eco))
-runs_out := runs$(revision_dir)
-design_file := $(if $(grade_suffix),$(grade_build)/design.json,$(if $(filter eco,$(REVISION)),build/eco/design.json,design.json))
-source_prefix := $(if $(grade_suffix)$(filter eco,$(REVISION)),build/eco/)
-revision_source := $(if $(grade_suffix),$(grade_build)/design.json,$(if $(filter eco,$(REVISION)),build/eco/design.json))
+grade_dir := $(if $(grade_suffix),/grade_1200)
+runs_out := runs$(grade_dir)
+design_file := $(design_json.$(top_level))
+source_prefix := $(eco_copy)/
 
 # GDS streaming and sign-off
 STREAM := klayout -zz
@@ -90,12 +77,17 @@ common_scripts := flow/lib/kit.tcl flow/lib/query.tcl flow/lib/open.tcl
 define level_rules
 design.$(1) ?= $(1)
 $(1)_rtl = $$(call rtl_files,$$(design_json.$(1)))
-$(1)_setup := flow/$(1)/setup.tcl $(common_scripts) $$(grade_sdc.$(1)) constraints/$$(design.$(1)).func.sdc $$(wildcard constraints/$$(design.$(1)).margins.sdc)
+
+# A grade's level reads its own setup file and, through it, the design's. The floorplan,
+# clock and repair scripts are the design's, which both grades share.
+$(1)_flow := flow/$$(design.$(1))
+$(1)_setup := $$(sort flow/$(1)/setup.tcl $$($(1)_flow)/setup.tcl) $(common_scripts) $$(grade_sdc.$(1)) \
+	constraints/$$(design.$(1)).func.sdc $$(wildcard constraints/$$(design.$(1)).margins.sdc)
 
 # synthesis, with hardened blocks as boxes timed by their views
 # The stamp holds the list of RTL files, not the design file, whose bench entries do not
-# change the netlist.
-build/$(1)/1_synth.stamp: $$(views.$(1)) $$(filter $(grade_build)/%,$$(design_json.$(1))) FORCE
+# change the netlist. A design file under build/ is written first.
+build/$(1)/1_synth.stamp: $$(views.$(1)) $$(filter build/%,$$(design_json.$(1))) FORCE
 	$$(call stamp,$$($(1)_rtl) $$(views.$(1)) tools/synth.tcl $$($(1)_setup),$$(SYNTHESIS) $$(THREADS) $$(TOOL_VERSIONS) $$($(1)_rtl))
 build/$(1)/1_synth.v: build/$(1)/1_synth.stamp
 	$$(SYNTHESIS) $(1) $$@ build/$(1)/synth $$(THREADS) $$($(1)_rtl) > build/$(1)/1_synth.log 2>&1 \
@@ -104,7 +96,7 @@ build/$(1)/1_synth.v: build/$(1)/1_synth.stamp
 
 # floorplan, grid, pins and scan swap
 build/$(1)/2_floorplan.stamp: build/$(1)/1_synth.v $$(views.$(1)) FORCE
-	$$(call stamp,$$< $$(views.$(1)) $$($(1)_setup) flow/lib/floorplan.tcl flow/$(1)/floorplan.tcl flow/lib/pins.tcl flow/lib/scan_swap.tcl flow/lib/spares.tcl,$$(LAYOUT) $$(TOOL_VERSIONS))
+	$$(call stamp,$$< $$(views.$(1)) $$($(1)_setup) flow/lib/floorplan.tcl $$($(1)_flow)/floorplan.tcl flow/lib/pins.tcl flow/lib/scan_swap.tcl flow/lib/spares.tcl,$$(LAYOUT) $$(TOOL_VERSIONS))
 build/$(1)/2_floorplan.odb: build/$(1)/2_floorplan.stamp
 	LEVEL=$(1) BUILD=build/$(1) $$(LAYOUT) build/$(1)/2_floorplan.log flow/lib/floorplan.tcl > /dev/null
 
@@ -116,13 +108,13 @@ build/$(1)/3_place.odb: build/$(1)/3_place.stamp
 
 # clock tree
 build/$(1)/4_cts.stamp: build/$(1)/3_place.odb FORCE
-	$$(call stamp,$$< $$($(1)_setup) flow/lib/cts.tcl flow/lib/scan_restitch.tcl flow/$(1)/clock.tcl $$(LAYOUT_HOOKS)/clock_tree.tcl,$$(LAYOUT) $$(TOOL_VERSIONS))
+	$$(call stamp,$$< $$($(1)_setup) flow/lib/cts.tcl flow/lib/scan_restitch.tcl $$($(1)_flow)/clock.tcl $$(LAYOUT_HOOKS)/clock_tree.tcl,$$(LAYOUT) $$(TOOL_VERSIONS))
 build/$(1)/4_cts.odb: build/$(1)/4_cts.stamp
 	LEVEL=$(1) BUILD=build/$(1) $$(LAYOUT) build/$(1)/4_cts.log flow/lib/cts.tcl > /dev/null
 
 # global route and repair
 build/$(1)/5_grt.stamp: build/$(1)/4_cts.odb FORCE
-	$$(call stamp,$$< $$($(1)_setup) flow/lib/route.tcl flow/$(1)/eco.tcl,$$(LAYOUT) $$(TOOL_VERSIONS))
+	$$(call stamp,$$< $$($(1)_setup) flow/lib/route.tcl $$($(1)_flow)/eco.tcl,$$(LAYOUT) $$(TOOL_VERSIONS))
 build/$(1)/5_grt.odb: build/$(1)/5_grt.stamp
 	LEVEL=$(1) BUILD=build/$(1) $$(LAYOUT) build/$(1)/5_grt.log flow/lib/route.tcl > /dev/null
 
@@ -189,10 +181,10 @@ $(1)-signoff: build/$(1)/6_final.gds
 $(1)-check: build/$(1)/3_place.odb scripts/check_layout.tcl
 	LEVEL=$(1) BUILD=build/$(1) $$(LAYOUT) build/$(1)/check_layout.log scripts/check_layout.tcl
 
-# the same check on the routed layout, of the revision that REVISION names
+# the same check on the routed layout
 .PHONY: $(1)-check-routed
-$(1)-check-routed: $$(level_build.$(1))/6_final.odb scripts/check_layout.tcl
-	DEF=$$(level_build.$(1))/6_final.def LEVEL=$(1) BUILD=build/$(1) $$(LAYOUT) $$(level_build.$(1))/check_routed.log scripts/check_layout.tcl
+$(1)-check-routed: build/$(1)/6_final.odb scripts/check_layout.tcl
+	DEF=build/$(1)/6_final.def LEVEL=$(1) BUILD=build/$(1) $$(LAYOUT) build/$(1)/check_routed.log scripts/check_layout.tcl
 
 # A copy of the routed layout with one signal wire on M7 must fail it.
 .PHONY: $(1)-check-routed-fault
@@ -218,7 +210,7 @@ ci-place: build/adccal_tile/3_place.odb flow/lib/check_place.tcl
 	LEVEL=adccal_tile BUILD=build/adccal_tile $(LAYOUT) build/adccal_tile/check_place.log flow/lib/check_place.tcl
 
 # SLVT share of each routed level, counted as the placed layout check counts it
-vt_dir := build/vt_share$(revision_dir)
+vt_dir := build/vt_share$(grade_dir)
 vt_stage ?= 6_final
 
 # one level: $(call vt_share,LEVEL,LAYOUT_FILE,LOG)
@@ -230,7 +222,7 @@ vt_share = LEVEL=$(1) BUILD=build/$(1) LAYOUT_FILE=$(2) $(LAYOUT) $(3) scripts/v
 vt-final vt-final-fault: THREADS := 4
 vt-final:
 	@mkdir -p $(vt_dir)
-	@status=0; $(foreach level,$(tile_level) $(top_level),( $(call vt_share,$(level),$(level_build.$(level))/$(vt_stage).odb,$(vt_dir)/$(level).log) ) || status=1;) \
+	@status=0; $(foreach level,$(tile_level) $(top_level),( $(call vt_share,$(level),build/$(level)/$(vt_stage).odb,$(vt_dir)/$(level).log) ) || status=1;) \
 	exit $$status
 
 # A tile layout with 4 SLVT cells among 10 must fail.
@@ -258,12 +250,13 @@ build/adccal_tile/adccal_tile_ff.lib: build/adccal_tile/adccal_tile_tt.lib
 .PHONY: adccal_tile-abstract
 adccal_tile-abstract: $(views.adccal)
 
-# every level to GDS, its whole sign-off and the project's own scripts, one summary at the end
+# every level of both grades to GDS, its whole sign-off and the project's own scripts, one
+# summary at the end
 .PHONY: signoff
 signoff:
 	scripts/signoff_all.sh build/signoff_all $(SIGNOFF_STEPS)
 
-# the ECO revision of the top
+# the ECO revision's sources, from which both tops are built
 -include eco.mk
 
 # the 1.2 GHz grade

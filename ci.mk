@@ -3,9 +3,9 @@ include tools/equiv.mk
 # the bench, its mutants and, from the RTL freeze on, coverage
 CI_FUNCTION_CHECKS := lock,design,bench,mutants,coverage
 
-CI_STEPS := top_function tile_function eco_function bench_faults invariants tile_place tile_equiv tile_early top_early tile_check \
+CI_STEPS := top_function tile_function bench_faults invariants tile_place tile_equiv tile_early top_early tile_check \
 	tile_spare_fault top_floorplan top_place top_check top_check_fault top_spare_fault tile_1200_early top_1200_early \
-	top_1200_place drop_in
+	top_1200_place drop_in layout_digest
 
 # sign-off run: $(call ci_signoff,CONFIG,OPTIONS,OUT)
 # Under --only and --early the best verdict is partial, so a last line without it fails the step.
@@ -14,16 +14,11 @@ ci_signoff = mkdir -p build/ci && signoff run $(1) $(2) --out $(3) 2>&1 | tee $(
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
-# function of both levels
-ci-top_function:
+# function of both levels, the top's on the ECO revision's patched copy, which both grades share
+ci-top_function: eco-source
 	$(call ci_signoff,signoff/adccal.toml,--only $(CI_FUNCTION_CHECKS),build/ci/top_function)
 ci-tile_function:
 	$(call ci_signoff,signoff/adccal_tile.toml,--only $(CI_FUNCTION_CHECKS),build/ci/tile_function)
-
-# the ECO revision's patched copy, its testbench on its RTL
-ECO_FUNCTION_CHECKS := lock,design,bench
-ci-eco_function: eco-source
-	$(call ci_signoff,signoff/adccal_eco.toml,--only $(ECO_FUNCTION_CHECKS),build/ci/eco_function)
 
 # power-up from random starts, and the bench's own checks on their faults
 ci-bench_faults: power-up-starts late-trim-fault close-fault
@@ -50,9 +45,12 @@ ci-top_1200_early: adccal_1200-synth
 
 # The grade's placed top against the placed 1.125 GHz top: sign-off's frozen check on ports,
 # pin shapes, pin order and outline, as the grade's sign-off holds its routed top to the
-# 1.125 GHz routed one. A copy with obs_valid moved 2 um along its edge must fail it.
+# 1.125 GHz routed one. A copy with obs_valid moved 2 um along its edge must fail it. Both
+# placed tops then take the layout digest of release 1.4's routed top, with the same fault.
 ci-top_1200_place: adccal_1200-place
 ci-drop_in: drop-in drop-in-fault
+ci-layout_digest: adccal-place adccal_1200-place
+	$(MAKE) --no-print-directory layout-digest layout-digest-fault layout_digest_stage=3_place
 
 drop_in_options = --only frozen -D layout=$(1) -D start=build/adccal/3_place.def
 .PHONY: drop-in drop-in-fault

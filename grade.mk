@@ -1,8 +1,7 @@
 # 1.2 GHz grade
 # Its levels, adccal_tile_1200 and adccal_1200, are built by the level rules of the Makefile
-# with setup files of their own under flow/. Their design files are written here: the tile's
-# from the base tile's, the top's from the ECO revision's patched copy, each with the grade's
-# clocks.
+# from the 1.125 GHz levels' flow files. Their design files are written here: the tile's from
+# the base tile's, the top's from the ECO revision's patched copy, each with the grade's clocks.
 grade_period_ns := 0.8333
 
 $(grade_build)/adccal_tile.json: designs/adccal_tile.json scripts/grade_design.py
@@ -33,16 +32,29 @@ adccal_tile_1200-abstract: $(views.adccal_1200)
 tile_1200: adccal_tile_1200-gds adccal_tile_1200-picture adccal_tile_1200-routed-picture adccal_tile_1200-check adccal_tile_1200-abstract
 top_1200: adccal_1200-gds adccal_1200-picture adccal_1200-routed-picture adccal_1200-check
 
-# The 1.125 GHz grade stays as released: the GDS and final DEF of its tile, base top and ECO
-# top must equal those of release 1.3 (run 032), whose SHA-256 runs/layouts_1.3.sha256 holds.
-# A copy of the tile's DEF with one line added must fail the comparison.
-layouts_fault_dir := build/grade_1200/faults
-.PHONY: layouts-1.3 layouts-1.3-fault
-layouts-1.3:
-	@sha256sum --check --strict runs/layouts_1.3.sha256 && echo "layouts of release 1.3: equal"
-layouts-1.3-fault: build/adccal_tile/6_final.def
-	@mkdir -p $(layouts_fault_dir)
-	@{ cat $<; echo "# one line more"; } > $(layouts_fault_dir)/6_final.def
-	@sed 's|build/adccal_tile/6_final.def|$(layouts_fault_dir)/6_final.def|' runs/layouts_1.3.sha256 > $(layouts_fault_dir)/layouts.sha256
-	@if sha256sum --check --strict --quiet $(layouts_fault_dir)/layouts.sha256; then echo "layouts fault: not found"; exit 1; \
-	else echo "layouts fault: found"; fi
+# Both tops against release 1.4's routed 1.125 GHz top: die area, rows and pins, as the digest
+# that scripts/layout_digest.py cut from it once (runs/layout_digest_1.4.txt). A placed top has
+# the same digest as its routed layout, so layout_digest_stage=3_place checks it early.
+layout_digest := runs/layout_digest_1.4.txt
+layout_digest_dir := build/layout_digest
+layout_digest_stage ?= 6_final
+layout_digest_defs ?= build/adccal/$(layout_digest_stage).def build/adccal_1200/$(layout_digest_stage).def
+
+.PHONY: layout-digest layout-digest-fault
+layout-digest:
+	@mkdir -p $(layout_digest_dir)
+	@test -n "$(strip $(layout_digest_defs))" || { echo "FAIL layout digest: no layout given"; exit 1; }
+	@status=0; for def in $(layout_digest_defs); do \
+		out=$(layout_digest_dir)/$$(basename $$(dirname $$def)).$$(basename $$def .def).txt; \
+		python3 scripts/layout_digest.py $$def --out $$out --compare $(layout_digest) || status=1; \
+	done; exit $$status
+
+# A copy of the first top with obs_valid moved 2 um along its edge must fail.
+layout-digest-fault: tests/cases/move_def_pin.py
+	@mkdir -p $(layout_digest_dir)/faults
+	python3 tests/cases/move_def_pin.py $(firstword $(layout_digest_defs)) obs_valid 0 2 $(layout_digest_dir)/faults/moved_pin.def
+	@if python3 scripts/layout_digest.py $(layout_digest_dir)/faults/moved_pin.def --compare $(layout_digest) \
+		> $(layout_digest_dir)/faults/moved_pin.log; then echo "layout digest with a moved pin: not found"; exit 1; \
+	elif ! grep -q '^  new: pin obs_valid ' $(layout_digest_dir)/faults/moved_pin.log; then \
+		tail -n 1 $(layout_digest_dir)/faults/moved_pin.log; echo "layout digest with a moved pin: not found, no change of obs_valid"; exit 1; \
+	else grep -h 'obs_valid\|^FAIL' $(layout_digest_dir)/faults/moved_pin.log; echo "layout digest with a moved pin: found"; fi

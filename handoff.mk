@@ -1,7 +1,6 @@
 # speed grade
-# The 1.125 GHz grade hands off the top in the revision that HANDOFF_REVISION names. The
-# 1.2 GHz grade has levels of its own, adccal_1200 and adccal_tile_1200, whose constraints
-# read the grade from their setup files, and its views go to folders of their own.
+# HANDOFF_GRADE picks the grade whose top and tile are handed off, each grade's views to a
+# folder of their own. Both grades' tops are the ECO revision, built from its sources.
 HANDOFF_GRADE ?= 1125
 ifeq ($(filter 1125 1200,$(HANDOFF_GRADE)),)
 $(error HANDOFF_GRADE is 1125 or 1200, not '$(HANDOFF_GRADE)')
@@ -10,24 +9,12 @@ handoff_suffix := $(if $(filter 1200,$(HANDOFF_GRADE)),_1200)
 handoff_dir := build/handoff$(handoff_suffix)
 handoff_work := build/handoff_work$(handoff_suffix)
 
-# the top's revision that is handed off, its routed layout and its sign-off configuration
-ifeq ($(HANDOFF_GRADE),1200)
-ifneq ($(HANDOFF_REVISION),eco)
-$(error the 1.2 GHz grade has one top, built from the ECO revision's sources, so HANDOFF_REVISION=$(HANDOFF_REVISION) does not apply)
-endif
-handoff_top := build/adccal_1200
-handoff_config := adccal_1200
-handoff_revision := 1.2 GHz grade, built from the sources of the ECO revision with the capture-done interrupt in logic \
-	($(handoff_top), sign-off configuration $(handoff_config), tile build/adccal_tile_1200, sign-off configuration adccal_tile_1200)
-handoff_runs_dir := /grade_1200
-else
-handoff_top := $(top_build.$(HANDOFF_REVISION))
-handoff_config := $(top_config.$(HANDOFF_REVISION))
-handoff_revision.base := base revision ($(handoff_top), sign-off configuration $(handoff_config))
-handoff_revision.eco := ECO revision with the capture-done interrupt, made in metal on the routed top of the base ($(handoff_top), sign-off configuration $(handoff_config))
-handoff_revision := $(handoff_revision.$(HANDOFF_REVISION))
-handoff_runs_dir := $(if $(filter eco,$(HANDOFF_REVISION)),/eco)
-endif
+# the grade's routed top and tile and their sign-off configurations
+handoff_top := build/adccal$(handoff_suffix)
+handoff_config := adccal$(handoff_suffix)
+handoff_revision := ECO revision with the capture-done interrupt, built from its sources ($(handoff_top), sign-off \
+	configuration $(handoff_config), tile build/adccal_tile$(handoff_suffix), sign-off configuration adccal_tile$(handoff_suffix))
+handoff_runs_dir := $(if $(handoff_suffix),/grade_1200)
 handoff_scan_dir := build/scan_shift$(handoff_runs_dir)
 
 # scan chain definitions of both levels, shifted again first with HANDOFF_SCAN_SHIFT=1
@@ -160,8 +147,8 @@ handoff_loop_check = { test -f $(1) || { echo "handoff: $(1) is missing"; exit 1
 
 # The chain definitions must have been traced from the netlists handed off, whose hashes
 # they record: $(call handoff_scan_check,SCANDEFS)
-handoff_own_tile := $(if $(handoff_suffix), --own adccal_tile $(handoff_tile)/6_final.v)
-handoff_scan_check = python3 scripts/scandef_netlists.py $(1) --own adccal $(handoff_top)/6_final.v$(handoff_own_tile) \
+handoff_own_tile := --own adccal_tile $(handoff_tile)/6_final.v
+handoff_scan_check = python3 scripts/scandef_netlists.py $(1) --own adccal $(handoff_top)/6_final.v $(handoff_own_tile) \
 	--netlist $(handoff_top)/6_final.v $(handoff_dir)/adccal.v --netlist $(handoff_tile)/6_final.v $(handoff_dir)/adccal_tile.v
 
 # netlists, parasitics, scan chains and the loop report
@@ -179,15 +166,14 @@ source.adccal_ff.lib = $(handoff_top)/6_final.odb $(call handoff_spef,adccal) at
 $(foreach level,adccal adccal_tile,$(foreach mode,func shift,$(eval \
 	source.$(level).$(mode).sdc = constraints/$(level).$(mode).sdc as applied to $(handoff_build.$(level))/6_final.odb with $$(call handoff_spef,$(level)) at SS)))
 
-# GRADE sets the levels whose chains scan-shift traces, so the grade's are shifted in a make of
-# their own.
-handoff_scan_shift := $(if $(handoff_suffix),handoff-scan-shift-grade,scan-shift-tile scan-shift-top)
-.PHONY: handoff-scan-shift-grade
-handoff-scan-shift-grade:
+# GRADE sets the levels whose chains scan-shift traces, so the chains of the grade handed off
+# are shifted in a make of their own, from the netlists that are delivered.
+.PHONY: handoff-scan-shift
+handoff-scan-shift:
 	@$(MAKE) --no-print-directory scan-shift GRADE=$(HANDOFF_GRADE)
 
 .PHONY: handoff-copies
-handoff-copies: $(if $(filter 1,$(HANDOFF_SCAN_SHIFT)),$(handoff_scan_shift)) | $(handoff_dir)/adccal_tile.shift.sdc
+handoff-copies: $(if $(filter 1,$(HANDOFF_SCAN_SHIFT)),handoff-scan-shift) | $(handoff_dir)/adccal_tile.shift.sdc
 	@$(call handoff_step,loop report check,$(call handoff_loop_check,$(HANDOFF_LOOP_REPORT)))
 	@$(call handoff_step,copies,$(call handoff_spef_equal,adccal) && $(call handoff_spef_equal,adccal_tile) \
 		$(foreach name,$(handoff_copies),&& $(call handoff_copy,$(source.$(name)),$(handoff_dir)/$(name))))
@@ -200,7 +186,6 @@ handoff_views := adccal.gds adccal.lef adccal_ss.lib adccal_ff.lib $(handoff_cop
 handoff_note_spef := one SPEF a level, as ASAP7 has one set of extraction rules for every corner
 handoff_note_sdc := the SDC files hold the constraints as the timer applied them to the routed level at SS, with each port budget \
 	fixed to its reference register, the clocks propagated and the units of the committed source, and need no other file
-handoff_grade_option := $(if $(handoff_suffix), --grade $(HANDOFF_GRADE))
 
 .PHONY: handoff
 handoff: $(addprefix $(handoff_dir)/,adccal.gds adccal.lef adccal_ss.lib adccal_ff.lib $(handoff_sdc)) handoff-copies
@@ -208,15 +193,15 @@ handoff: $(addprefix $(handoff_dir)/,adccal.gds adccal.lef adccal_ss.lib adccal_
 		$(foreach name,$(handoff_views),--file $(name) '$(source.$(name))') \
 		--level $(handoff_config) $(handoff_top)/6_final.def --level $(handoff_name.adccal_tile) $(handoff_tile)/6_final.def \
 		--reports $(signoff_reports) --chosen $(handoff_config) '$(signoff_run.adccal)' --chosen $(handoff_name.adccal_tile) '$(signoff_run.adccal_tile)' \
-		--revision '$(handoff_revision)'$(handoff_grade_option) \
+		--revision '$(handoff_revision)' --grade $(HANDOFF_GRADE) \
 		--allow-unsigned $(HANDOFF_ALLOW_UNSIGNED) --note "$(handoff_note_spef)" --note "$(handoff_note_sdc)")
 
 # Each bad input must fail its check with its own message: a Liberty view whose obs_valid has
 # lost its arcs, a GDS whose tile has lost its own shapes, a tile database with a pin off its
 # edge, the tile's written SDC without the input delays of beat_valid and with an 800 ps
 # period, a missing scan chain definition and one traced from another tile netlist, a loop
-# report older than the layout and a manifest with no sign-off run. The 1.2 GHz grade's
-# functional SDC must also fail a manifest of the 1.125 GHz grade.
+# report older than the layout, a manifest with no sign-off run and the grade's functional SDC
+# under a manifest of the other grade.
 # $(call handoff_fault,COMMANDS,NAME,LOG,MESSAGE)
 handoff_fault = if ( $(1) ) > $(3) 2>&1; then echo "$(2): not found"; exit 1; \
 	elif grep -q '$(4)' $(3); then grep -h -m 1 '$(4)' $(3); echo "$(2): found"; \
@@ -224,7 +209,7 @@ handoff_fault = if ( $(1) ) > $(3) 2>&1; then echo "$(2): not found"; exit 1; \
 handoff_faults := $(handoff_work)/faults
 
 # the tile's chain definitions that the damaged copy is made from
-handoff_fault_scandef := $(if $(handoff_suffix),$(filter %/adccal_tile.scandef,$(HANDOFF_SCANDEFS)),$(scan_defs.adccal_tile))
+handoff_fault_scandef := $(filter %/adccal_tile.scandef,$(HANDOFF_SCANDEFS))
 
 # the grade's written SDC under a manifest of the other grade
 handoff_other_grade := $(if $(filter 1200,$(HANDOFF_GRADE)),1125,1200)
@@ -239,7 +224,7 @@ endef
 handoff_sdc_fault = $(call handoff_fault,$(call handoff_sdc_read,adccal_tile,func,$(handoff_faults)/$(1).sdc,$(handoff_faults)/$(1)),$(2),$(handoff_faults)/$(1).txt,$(3))
 
 .PHONY: handoff-faults
-handoff-faults: $(handoff_dir)/adccal_ss.lib $(handoff_dir)/adccal_tile.func.sdc $(if $(handoff_suffix),$(handoff_dir)/adccal.func.sdc)
+handoff-faults: $(handoff_dir)/adccal_ss.lib $(handoff_dir)/adccal_tile.func.sdc $(handoff_dir)/adccal.func.sdc
 	@mkdir -p $(handoff_faults)/manifest
 	@python3 tests/cases/drop_liberty_arcs.py $< obs_valid $(handoff_faults)/bare_input.lib
 	@$(call handoff_fault,$(call handoff_arcs,$(handoff_faults)/bare_input.lib),arcs with obs_valid bare,$(handoff_faults)/arcs.log,obs_valid (input) has no setup and no hold)
@@ -266,4 +251,4 @@ handoff-faults: $(handoff_dir)/adccal_ss.lib $(handoff_dir)/adccal_tile.func.sdc
 	@echo view > $(handoff_faults)/manifest/view.txt
 	@$(call handoff_fault,python3 scripts/handoff_manifest.py --dir $(handoff_faults)/manifest --file view.txt handoff-faults \
 		--level adccal $(handoff_top)/6_final.def --reports --allow-unsigned 0,manifest without a sign-off run,$(handoff_faults)/manifest.log,no passing sign-off run of the present layout)
-	$(if $(handoff_suffix),$(handoff_grade_fault))
+	$(handoff_grade_fault)

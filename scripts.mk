@@ -2,8 +2,8 @@ include tools/sim.mk
 
 # scan shift through every chain of the newest stitched netlist
 scan_stages := 3_place 4_cts 5_grt 6_final
-scan_netlist = $(lastword $(foreach stage,$(scan_stages),$(wildcard $(level_build.$(scan_level.$(1)))/$(stage).v)))
-scan_dir := build/scan_shift$(revision_dir)
+scan_netlist = $(lastword $(foreach stage,$(scan_stages),$(wildcard build/$(scan_level.$(1))/$(stage).v)))
+scan_dir := build/scan_shift$(grade_dir)
 
 # The kit ships models of its RVT cells only. Its LVT and SLVT cells have the same
 # functions, so renamed copies stand in for them.
@@ -85,7 +85,7 @@ scan-shift: scan-shift-tile scan-shift-top
 scan-shift-faults: $(foreach level,adccal_tile adccal,$(foreach fault,$(scan_faults.$(level)) $(scandef_faults),scan-fault-$(level_name.$(level))-$(fault)))
 
 # four-state simulation of the RTL through both resets, with traffic and AXI accesses
-reset_dir := build/reset_sim$(revision_dir)
+reset_dir := build/reset_sim$(grade_dir)
 reset_files = $(call rtl_files,$(design_file)) model/fakeram_256x64.sv model/fakeram_256x128.sv $(cell_models) scripts/reset_sim_tb.sv
 
 # run: $(call reset_sim,FILES,LOG)
@@ -96,17 +96,17 @@ reset_sim = mkdir -p $(dir $(2)); start=$$(date +%s); \
 	test $$status -eq 0
 
 .PHONY: reset-sim reset-sim-fault
-reset-sim: $(cell_models) $(revision_source)
+reset-sim: $(cell_models) $(design_file)
 	@$(call reset_sim,$(reset_files),$(reset_dir)/reset_sim.log)
 
 # A copy of the AXI slave whose write response valid has lost its reset must fail.
-reset-sim-fault: $(cell_models)
-	tclsh tests/cases/drop_reset.tcl rtl/adccal_axi.sv $(reset_dir)/fault/adccal_axi.sv s_axi_bvalid
-	@if ( $(call reset_sim,$(patsubst rtl/adccal_axi.sv,$(reset_dir)/fault/adccal_axi.sv,$(reset_files)),$(reset_dir)/fault/reset_sim.log) ); \
+reset-sim-fault: $(cell_models) $(design_file)
+	tclsh tests/cases/drop_reset.tcl $(source_prefix)rtl/adccal_axi.sv $(reset_dir)/fault/adccal_axi.sv s_axi_bvalid
+	@if ( $(call reset_sim,$(patsubst $(source_prefix)rtl/adccal_axi.sv,$(reset_dir)/fault/adccal_axi.sv,$(reset_files)),$(reset_dir)/fault/reset_sim.log) ); \
 		then echo "reset simulation fault: not found"; exit 1; else echo "reset simulation fault: found"; fi
 
 # the bench on the RTL, one run at a time (make bench-close)
-bench_dir := build/bench$(revision_dir)
+bench_dir := build/bench$(grade_dir)
 bench_json = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"][sys.argv[2]]))' $(2) $(1))
 bench_files = $(call rtl_files,$(design_file)) $(cell_models) $(call bench_json,files,$(design_file))
 bench_tests := $(patsubst +test=%,%,$(call bench_json,plusargs,design.json))
@@ -119,13 +119,13 @@ bench_run = mkdir -p $(dir $(3)); start=$$(date +%s); \
 	test $$status -eq 0 && tail -n 1 $(3) | grep -q '^BENCH PASS$$'
 
 .PHONY: $(addprefix bench-,$(bench_tests)) close-fault
-$(addprefix bench-,$(bench_tests)): bench-%: $(cell_models) $(revision_source)
+$(addprefix bench-,$(bench_tests)): bench-%: $(cell_models) $(design_file)
 	@$(call bench_run,$(bench_files),$*,$(bench_dir)/$*.log)
 
 # A copy of the feeder whose close waits for the beat after the closing one must fail the close
 # run. A run that ends without the bench's verdict, such as a copy that does not compile, counts
 # as not found.
-close-fault: $(cell_models) $(revision_source)
+close-fault: $(cell_models) $(design_file)
 	mkdir -p $(bench_dir)/fault
 	patch -s -o - $(source_prefix)rtl/adccal_feeder.sv tests/cases/late_close.patch > $(bench_dir)/fault/adccal_feeder.sv
 	@if ( $(call bench_run,$(patsubst $(source_prefix)rtl/adccal_feeder.sv,$(bench_dir)/fault/adccal_feeder.sv,$(bench_files)),close,$(bench_dir)/fault/close.log) ); \
@@ -148,10 +148,10 @@ bench_from = mkdir -p $(dir $(4)); \
 	test $$status -eq 0 && tail -n 1 $(4) | grep -q '^BENCH PASS$$'
 
 .PHONY: power-up-starts late-trim-fault
-power-up-starts: $(cell_models) $(revision_source)
+power-up-starts: $(cell_models) $(design_file)
 	@$(foreach start,$(power_up_starts),$(call bench_from,$(bench_files),config,$(start),$(bench_dir)/starts/config.$(start).log) &&) true
 
-late-trim-fault: $(cell_models) $(revision_source)
+late-trim-fault: $(cell_models) $(design_file)
 	mkdir -p $(bench_dir)/fault
 	patch -s -o - $(source_prefix)rtl/adccal_lms.sv tests/cases/late_trim_clear.patch > $(bench_dir)/fault/adccal_lms.sv
 	@for start in $(late_trim_starts); do \
@@ -168,8 +168,7 @@ late-trim-fault: $(cell_models) $(revision_source)
 late_irq_message := irq is high while the core logic is in reset
 
 .PHONY: late-irq-fault
-late-irq-fault: $(cell_models) $(revision_source)
-	@test -n "$(source_prefix)" || { echo "late irq clear: the ECO revision's test, run with REVISION=eco"; exit 1; }
+late-irq-fault: $(cell_models) $(design_file)
 	mkdir -p $(bench_dir)/fault
 	patch -s -o - $(source_prefix)rtl/adccal_regs.sv tests/cases/late_irq_clear.patch > $(bench_dir)/fault/adccal_regs.sv
 	@log=$(bench_dir)/fault/late_irq.log; \
@@ -180,7 +179,7 @@ late-irq-fault: $(cell_models) $(revision_source)
 
 # invariants behind the top's two surviving mutants, proved from reset by SymbiYosys on the
 # proof scope, each with a fault that must fail it
-invariant_dir := build/capture_invariant$(revision_dir)
+invariant_dir := build/capture_invariant$(grade_dir)
 invariant_rtl := $(addprefix $(source_prefix)rtl/,adccal_pkg.sv adccal_sync.sv adccal_clock_gate.sv adccal_capture.sv \
 	adccal_regs.sv adccal_axi.sv)
 invariant_names := capture_wait read_pending
@@ -212,10 +211,10 @@ invariant_run = mkdir -p $(invariant_dir); $(call invariant_job,$(1),$(3)) > $(i
 invariants: $(addprefix invariant-,$(invariant_names))
 invariants-fault: $(addprefix invariant-fault-,$(invariant_names))
 
-$(addprefix invariant-,$(invariant_names)): invariant-%: $(revision_source)
+$(addprefix invariant-,$(invariant_names)): invariant-%: $(design_file)
 	@$(call invariant_run,$*,$*_proof,$(invariant_rtl.$*),PASS)
 
-$(addprefix invariant-fault-,$(invariant_names)): invariant-fault-%: $(revision_source)
+$(addprefix invariant-fault-,$(invariant_names)): invariant-fault-%: $(design_file)
 	mkdir -p $(invariant_dir)/$*_fault_rtl
 	patch -s -o - $(invariant_fault.$*) > $(invariant_dir)/$*_fault_rtl/$(notdir $(firstword $(invariant_fault.$*)))
 	@$(call invariant_run,$*,$*_fault,$(patsubst $(firstword $(invariant_fault.$*)),$(invariant_dir)/$*_fault_rtl/$(notdir $(firstword $(invariant_fault.$*))),$(invariant_rtl.$*)),FAIL)

@@ -1,8 +1,8 @@
-timing_dir := build/timing$(revision_dir)
+timing_dir := build/timing$(grade_dir)
 
 # The newest stage of a level whose files are all written. The final stage counts once its
 # parasitics are newer than its netlist, and a stage older than the placement never counts.
-timing_stage = $(shell d=$(level_build.$(1)); for stage in 6_final 5_hold 5_grt 4_cts 3_place; do \
+timing_stage = $(shell d=build/$(1); for stage in 6_final 5_hold 5_grt 4_cts 3_place; do \
 	if [ $$stage = 6_final ]; then need=$$d/6_final.spef; else need=$$d/$$stage.odb; fi; \
 	[ -f $$d/$$stage.v ] && [ -f $$need ] || continue; \
 	[ $$stage = 6_final ] && [ $$d/6_final.v -nt $$need ] && continue; \
@@ -12,7 +12,7 @@ timing_stage = $(shell d=$(level_build.$(1)); for stage in 6_final 5_hold 5_grt 
 flat-timing loop-report timing-faults: top_stage := $(call timing_stage,$(top_level))
 flat-timing loop-report timing-faults: tile_stage := $(call timing_stage,$(tile_level))
 
-timing_spef = $(if $(filter 6_final,$(2)),$(level_build.$(1))/6_final.spef,$(timing_dir)/$(1).$(2).spef)
+timing_spef = $(if $(filter 6_final,$(2)),build/$(1)/6_final.spef,$(timing_dir)/$(1).$(2).spef)
 
 # Until a level's final stage is written, its parasitics are estimated from its database,
 # which only the layout tool reads.
@@ -20,16 +20,16 @@ define timing_prepare
 	@test -n "$(top_stage)" -a -n "$(tile_stage)" || { echo "timing inputs: no placed top or tile under build/"; exit 1; }
 	@mkdir -p $(timing_dir)/faults $(runs_out)
 	@echo "timing inputs: top at $(top_stage), tiles at $(tile_stage)"
-	$(if $(filter 6_final,$(top_stage)),,STAGE=$(top_stage) SPEF=$(call timing_spef,$(top_level),$(top_stage)) LEVEL=$(top_level) BUILD=$(level_build.$(top_level)) \
+	$(if $(filter 6_final,$(top_stage)),,STAGE=$(top_stage) SPEF=$(call timing_spef,$(top_level),$(top_stage)) LEVEL=$(top_level) BUILD=build/$(top_level) \
 		$(TIMING) $(timing_dir)/estimate_$(top_level).log scripts/parasitics.tcl > /dev/null)
-	$(if $(filter 6_final,$(tile_stage)),,STAGE=$(tile_stage) SPEF=$(call timing_spef,$(tile_level),$(tile_stage)) LEVEL=$(tile_level) BUILD=$(level_build.$(tile_level)) \
+	$(if $(filter 6_final,$(tile_stage)),,STAGE=$(tile_stage) SPEF=$(call timing_spef,$(tile_level),$(tile_stage)) LEVEL=$(tile_level) BUILD=build/$(tile_level) \
 		$(TIMING) $(timing_dir)/estimate_$(tile_level).log scripts/parasitics.tcl > /dev/null)
 endef
 
 # The grade's levels name their own setup files, and GRADE sets the period of the constraints.
 grade_inputs := $(if $(grade_suffix), GRADE=$(GRADE) TOP_LEVEL=$(top_level) TILE_LEVEL=$(tile_level))
 timing_inputs = TOP_STAGE=$(top_stage) TILE_STAGE=$(tile_stage) \
-	TOP_NETLIST=$(level_build.$(top_level))/$(top_stage).v TILE_NETLIST=$(level_build.$(tile_level))/$(tile_stage).v \
+	TOP_NETLIST=build/$(top_level)/$(top_stage).v TILE_NETLIST=build/$(tile_level)/$(tile_stage).v \
 	TOP_SPEF=$(call timing_spef,$(top_level),$(top_stage)) TILE_SPEF=$(call timing_spef,$(tile_level),$(tile_stage))$(grade_inputs)
 
 # one timer session: $(call timing_session,SCRIPT,CORNER,REPORT,LOG,MORE_VARIABLES)
@@ -62,7 +62,7 @@ timing-faults:
 	@tclsh tests/cases/tight_period.tcl constraints/adccal.func.sdc 700 $(timing_dir)/faults/tight_period.sdc
 	@$(call timing_fault,$(call timing_session,scripts/flat_timing.tcl,SS,$(timing_dir)/faults/flat_tight_period.txt,$(timing_dir)/faults/flat_tight_period.log,SDC=$(timing_dir)/faults/tight_period.sdc),flat timing with a 700 ps period)
 	@$(call timing_fault,$(call timing_session,scripts/loop_report.tcl,SS,$(timing_dir)/faults/loop_tight_period.txt,$(timing_dir)/faults/loop_tight_period.log,SDC=$(timing_dir)/faults/tight_period.sdc),loop report with a 700 ps period)
-	@tclsh tests/cases/cut_accumulator_loop.tcl $(level_build.$(tile_level))/$(tile_stage).v 'slice_array[3].u_slice.u_sum1' $(timing_dir)/faults/tile_cut_loop.v
+	@tclsh tests/cases/cut_accumulator_loop.tcl build/$(tile_level)/$(tile_stage).v 'slice_array[3].u_slice.u_sum1' $(timing_dir)/faults/tile_cut_loop.v
 	@$(call timing_fault,$(call timing_session,scripts/loop_report.tcl,SS,$(timing_dir)/faults/loop_cut.txt,$(timing_dir)/faults/loop_cut.log,TILE_NETLIST=$(timing_dir)/faults/tile_cut_loop.v),loop report with one accumulator cut)
 
 # census by path class at the 1.2 GHz grade: the flat design, the top alone on the tile's
@@ -70,7 +70,7 @@ timing-faults:
 # An empty census_grade leaves GRADE unset, so the constraints fall back to 888.8 ps.
 census_grade ?= 1200
 census_out ?= runs/grade_census
-census_dir := build/grade_census$(revision_dir)
+census_dir := build/grade_census$(grade_dir)
 census_levels := flat adccal adccal_tile
 
 grade-census: top_stage := $(call timing_stage,adccal)
@@ -101,7 +101,7 @@ clock_corners := SS FF
 clock_part = $(timing_dir)/clock_tree_$(1)_$(2).txt
 
 # one level at one corner: $(call clock_session,LEVEL,CORNER,REPORT,LOG,MORE_VARIABLES)
-clock_level_build = $(if $(filter build,$(clock_build)),$(level_build.$(1)),$(clock_build)/$(1))
+clock_level_build = $(clock_build)/$(1)
 clock_session = $(call timing_session,scripts/clock_tree.tcl,$(2),$(3),$(4),LEVEL=$(1) BUILD=build/$(1) \
 	DATABASE=$(call clock_level_build,$(1))/6_final.odb SPEF=$(call clock_level_build,$(1))/6_final.spef SKEW_LIMIT=$(clock_skew_limit.$(1)) $(5))
 

@@ -14,7 +14,7 @@ view_period := $(if $(view_suffix),833.3,888.8)
 VIEW_TIMING_TOLERANCE ?= $(shell awk 'BEGIN { printf "%.1f", $(view_period) * 0.02 }')
 VIEW_PIN_TOLERANCE ?= 0.001
 
-# the top's revision or grade that is handed off
+# the grade's levels that are handed off
 view_level.adccal := adccal$(view_suffix)
 view_level.adccal_tile := adccal_tile$(view_suffix)
 view_build.adccal = $(handoff_top)
@@ -50,8 +50,8 @@ view_signoff_report = $(firstword $(foreach run,build/signoff/$(view_config.$(1)
 
 # inputs of the routed session, whose figures are kept while newer than all of them and taken
 # from the same parasitics
-view_inputs = $(view_build.$(1))/6_final.odb $(call view_spef,$(1),$(2)) constraints/$(1).func.sdc flow/$(view_level.$(1))/setup.tcl \
-	flow/lib/open.tcl scripts/view_timing.tcl $(views.$(view_level.$(1)))
+view_inputs = $(view_build.$(1))/6_final.odb $(call view_spef,$(1),$(2)) constraints/$(1).func.sdc $($(view_level.$(1))_setup) \
+	scripts/view_timing.tcl $(views.$(view_level.$(1)))
 view_routed = $(view_dir)/$(1)/routed_$(2).txt
 
 # one session: $(call view_session,LEVEL,CORNER,SIDE,FIGURES,LOG,MORE_VARIABLES)

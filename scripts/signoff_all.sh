@@ -30,11 +30,9 @@ step() {
         runs=runs
         grade=
         case $name in
-            *_eco) runs=runs/eco ;;
             *_1200) runs=runs/grade_1200; grade=_1200 ;;
         esac
-        kind=${name%_eco}
-        verdict=$(verdict_${kind/_1200/} "$out/$name.log")
+        verdict=$(verdict_${name/_1200/} "$out/$name.log")
     fi
     case $verdict in PASS*) ;; *) failed=1 ;; esac
     printf '%-16s %6d s  %s\n' "$name" "$seconds" "$verdict" | tee -a "$summary" "$out/progress.log"
@@ -57,7 +55,6 @@ built() {
 }
 verdict_tile() { built adccal_tile$grade; }
 verdict_top() { built adccal$grade; }
-verdict_eco() { built adccal_eco; }
 
 signed_off() {
     local line
@@ -128,14 +125,11 @@ verdict_reset_sim() {
     fi
 }
 
-# The grade's top is judged by the ECO revision's bench, so the late irq clear applies to it too.
 verdict_bench_checks() {
-    local irq=0
-    case $runs in runs/eco|runs/grade_1200) irq=1 ;; esac
-    if [ $irq -eq 1 ] && ! need "$1" 1 '^late irq clear: found'; then
+    if ! need "$1" 1 '^late irq clear: found'; then
         echo "FAIL: the late irq clear was not found"
     elif need "$1" 6 '^bench config from start [0-9]+: exit 0, BENCH PASS' && need "$1" 2 '^late trim clear from start [0-9]+: found at edge 6'; then
-        echo "PASS: six random starts, and the late trim clear found at edge 6$([ $irq -eq 1 ] && echo ", the late irq clear found")"
+        echo "PASS: six random starts, and the late trim clear found at edge 6 and the late irq clear"
     else
         echo "FAIL: not every start passed, or a fault was not found"
     fi
@@ -150,91 +144,50 @@ verdict_invariants() {
     fi
 }
 
-verdict_eco_timing() {
-    if need "$1" 2 '^eco timing at (SS|FF): '; then
-        echo "PASS: $(grep -h '^eco timing at' "$1" | sed 's/^eco timing at //' | paste -sd';' - | sed 's/;/; /g')"
-    else
-        echo "FAIL: not both corners reported"
-    fi
-}
-
-verdict_revision_check() {
-    if need "$1" 1 '^ECO bench on the base netlist: BENCH FAIL read of 0004 returned 00000000' \
-        && need "$1" 1 '^ECO bench on the eco netlist: BENCH PASS'; then
-        echo "PASS: the ECO's bench fails on the base netlist (CTRL[2] reads 0) and passes on the ECO's"
-    else
-        echo "FAIL: not both directions shown"
-    fi
-}
-
 verdict_routed_check() {
-    if [ "$runs" = runs/eco ]; then
-        if need "$1" 1 '^PASSED \(build/adccal_eco/6_final.def\)'; then
-            echo "PASS: the ECO's routed top"
-        else
-            echo "FAIL: the ECO's routed top did not pass"
-        fi
-    elif [ "$runs" = runs/grade_1200 ]; then
-        if need "$1" 2 '^PASSED \(build/adccal(_tile)?_1200/6_final.def\)'; then
-            echo "PASS: both routed levels of the 1.2 GHz grade"
-        else
-            echo "FAIL: not both levels of the 1.2 GHz grade passed"
-        fi
-    elif need "$1" 2 '^PASSED \(build/adccal(_tile)?/6_final.def\)'; then
-        echo "PASS: both routed levels"
+    if need "$1" 2 "^PASSED \\(build/adccal(_tile)?$grade/6_final.def\\)"; then
+        echo "PASS: both routed levels$([ -n "$grade" ] && echo " of the 1.2 GHz grade")"
     else
-        echo "FAIL: not both levels passed"
+        echo "FAIL: not both routed levels passed"
     fi
 }
 
-verdict_layouts_1125() {
-    if need "$1" 1 '^layouts of release 1.3: equal' && need "$1" 1 '^layouts fault: found'; then
-        echo "PASS: GDS and final DEF of the tile, base top and ECO top equal release 1.3's, and a changed copy is found"
+verdict_layout_digest() {
+    if need "$1" 2 '^PASS layout digest: ' && need "$1" 1 '^layout digest with a moved pin: found'; then
+        echo "PASS: both tops' die area, rows and pins equal release 1.4's, and a moved pin is found"
     else
-        echo "FAIL: a 1.125 GHz layout differs from release 1.3's, or the changed copy was not found"
+        echo "FAIL: a top's die area, rows or pins differ from release 1.4's, or the moved pin was not found"
     fi
 }
 
 only="$*"
 
-# layout of every level, tile first, since the top reads its views, and the ECO on the top
+# layout of every level, tiles first, since the tops read their views, then both tops against
+# release 1.4's pins, rows and die area
 step tile 90 "make tile"
 step top 120 "make top"
-step eco 30 "make adccal_eco"
-step layouts_1125 10 "make layouts-1.3 layouts-1.3-fault"
 step tile_1200 90 "make tile_1200"
 step top_1200 120 "make top_1200"
+step layout_digest 10 "make layout-digest layout-digest-fault"
 
-# whole sign-off of each level, of the ECO and of the 1.2 GHz grade's levels, one at a time
+# whole sign-off of each level of both grades, one at a time
 step tile_signoff 60 "make adccal_tile-signoff"
 step top_signoff 150 "make adccal-signoff"
-step signoff_eco 150 "make adccal_eco-signoff"
 step tile_1200_signoff 60 "make adccal_tile_1200-signoff"
 step top_1200_signoff 150 "make adccal_1200-signoff"
 
-# the project's own scripts on the routed levels
+# the project's own scripts on the routed levels of the 1.125 GHz grade
+# Both grades' tops have the same sources and bench, so the simulations and proofs of the RTL
+# run once, here.
 step flat_timing 30 "make flat-timing"
 step loop_report 30 "make loop-report"
 step vt_final 20 "make vt-final"
 step clock_report 30 "make clock-report"
 step scan_shift 30 "make scan-shift"
 step reset_sim 20 "make reset-sim"
-step bench_checks 20 "make power-up-starts late-trim-fault"
+step bench_checks 20 "make power-up-starts late-trim-fault late-irq-fault"
 step invariants 30 "make invariants invariants-fault"
 step routed_check 20 "make adccal_tile-check-routed adccal-check-routed"
-
-# the same on the ECO revision of the top
-step flat_timing_eco 30 "make flat-timing REVISION=eco"
-step loop_report_eco 30 "make loop-report REVISION=eco"
-step vt_final_eco 20 "make vt-final REVISION=eco"
-step clock_report_eco 30 "make clock-report REVISION=eco"
-step scan_shift_eco 30 "make scan-shift REVISION=eco"
-step reset_sim_eco 20 "make reset-sim REVISION=eco"
-step bench_checks_eco 20 "make power-up-starts late-trim-fault late-irq-fault REVISION=eco"
-step invariants_eco 30 "make invariants invariants-fault REVISION=eco"
-step routed_check_eco 20 "make adccal-check-routed REVISION=eco"
-step eco_timing 10 "make eco-timing"
-step revision_check 20 "make revision-check"
 
 # the same on the 1.2 GHz grade
 step flat_timing_1200 30 "make flat-timing GRADE=1200"
@@ -242,8 +195,6 @@ step loop_report_1200 30 "make loop-report GRADE=1200"
 step vt_final_1200 20 "make vt-final GRADE=1200"
 step clock_report_1200 30 "make clock-report GRADE=1200"
 step scan_shift_1200 30 "make scan-shift GRADE=1200"
-step reset_sim_1200 20 "make reset-sim GRADE=1200"
-step bench_checks_1200 20 "make power-up-starts late-trim-fault late-irq-fault GRADE=1200"
 step routed_check_1200 20 "make adccal_tile_1200-check-routed adccal_1200-check-routed"
 
 echo | tee -a "$summary"

@@ -1,4 +1,4 @@
-# The top's settings that both grades and both revisions share
+# The top's settings that both grades share
 # The core and AXI clocks are one source, divided by two outside the block and edge-aligned
 # at the pins.
 related_clocks = [["clk", "axi_clk"]]

@@ -5,7 +5,7 @@ design = "build/grade_1200/design.json"
 # the layout judged and the 1.125 GHz top it is held to; CI sets both to placed layouts
 [vars]
 layout = "build/adccal_1200/6_final.def"
-start = "build/adccal_eco/6_final.def"
+start = "build/adccal/6_final.def"
 
 [files]
 synth = "build/adccal_1200/1_synth.v"
@@ -27,7 +27,8 @@ name = "shift"
 sdc = ["constraints/grade_1200.sdc", "constraints/adccal.shift.sdc"]
 
 # The grade takes the 1.125 GHz grade's place in the chip: its ports, their pins and their
-# order along each edge, and the outline stay those of the 1.125 GHz routed top.
+# order along each edge, and the outline stay those of the 1.125 GHz routed top. Both are held
+# to release 1.4's by the layout digest (make layout-digest).
 [frozen]
 start = "$start"
 keep = ["ports", "pins", "pin_order", "outline"]

@@ -85,6 +85,10 @@ set axi_partners {u_regs.*}
 set axi_delay_cell BUFx4_ASAP7_75t_L
 set axi_delay_step 20
 
+# The scan enable tree's inverters are sized up as its buffers are: setup repair left an
+# INVx1 of the tile's tree driving eleven clock-gate SE pins 29 ps past the slew limit.
+set scan_enable_inverters 1
+
 # hold repair, in ps beyond the constraints' own uncertainty
 set hold_margin 10
 set scan_hold_margin 15

@@ -2,7 +2,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # core size
-# The core is sized for the flops as their scan twins, which come in right after it.
+# The core is the setup's, which the top's floorplan is made for. The cell area is reported
+# against it, counting the flops as the scan twins that come in next.
 set area 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -12,16 +13,10 @@ foreach inst [$block getInsts] {
     }
     set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
-
-# Width in whole sites and height in pairs of rows, so that the MX copies in the north
-# row keep their rails in step with the south row.
-set core_side [expr {sqrt($area / $utilization)}]
-set core_width [expr {ceil($core_side * sqrt($aspect_ratio) / 0.054) * 0.054}]
-set core_height [expr {ceil($core_side / sqrt($aspect_ratio) / 0.54) * 0.54}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "floorplan: cells %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
-    $area $core_width $core_height $die_width $die_height]
+puts [format "floorplan: cells %.1f um2, core %.3f x %.3f um (%.1f%% of it), die %.3f x %.3f um" \
+    $area $core_width $core_height [expr {100 * $area / ($core_width * $core_height)}] $die_width $die_height]
 
 initialize_floorplan -site $kit_site \
     -die_area [list 0 0 $die_width $die_height] \

@@ -12,9 +12,14 @@ set macros {}
 set hard_blocks {}
 
 # floorplan
+# The core is fixed, as the top's floorplan places eight tiles of 72.306 x 72.360 um. It is
+# 1,319 sites wide and 132 pairs of rows high, so that the MX copies in the north row keep their
+# rails in step with the south row. Its cells filled it to 60% at the RTL freeze, and the
+# layout check counts the repair from there.
 set macro_orientations {}
 set utilization 0.60
-set aspect_ratio 1.0
+set core_width 71.226
+set core_height 71.280
 set core_margin 0.54
 set pin_layer M5
 set pin_edge north
@@ -47,6 +52,10 @@ set slvt_share_max 0.35
 # clock tree
 set clock_skew_max 25
 set clock_sink_slew_max 60
+
+# The scan enable tree's inverters are sized up as its buffers are: setup repair left an
+# INVx1 of the tile's tree driving eleven clock-gate SE pins 29 ps past the slew limit.
+set scan_enable_inverters 1
 
 # hold repair, in ps beyond the constraints' own uncertainty
 set hold_margin 10

@@ -6,7 +6,8 @@ source $kit_rc
 set_dont_use $kit_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-source flow/$level/clock.tcl
+# the design's own tree settings, which both grades share
+source flow/$design/clock.tcl
 if {$scan_restitch} { source flow/lib/scan_restitch.tcl }
 
 # port delays now count from the built tree

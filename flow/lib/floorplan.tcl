@@ -6,7 +6,8 @@ read_constraints
 source $kit_rc
 set_dont_use $kit_dont_use
 
-source flow/$level/floorplan.tcl
+# the design's own floorplan, which both grades share
+source flow/$design/floorplan.tcl
 source flow/lib/scan_swap.tcl
 source flow/lib/spares.tcl
 

@@ -12,7 +12,8 @@ global_route -congestion_report_file $build/reports/5_grt.congestion.rpt -verbos
 estimate_parasitics -global_routing
 report_stage 5_grt_first
 
-source flow/$level/eco.tcl
+# the design's own repair, which both grades share
+source flow/$design/eco.tcl
 
 estimate_parasitics -global_routing
 report_stage 5_grt
