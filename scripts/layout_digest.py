@@ -4,7 +4,7 @@
 usage: layout_digest.py DEF [--title TEXT] [--out FILE] [--compare DIGEST]
 
 The digest is canonical text in micrometres, below a title line that the comparison leaves
-out. Rows lose their names and are merged into runs, pins lose their nets.
+out. Rows are reduced to their grid, pins lose their nets.
 """
 import argparse
 import collections
@@ -144,29 +144,39 @@ def read(path):
     return layout
 
 
-# Rows that share site, x, count and step are merged from the lowest up into runs of one pitch
-# whose orientations alternate, so each run gives back its rows exactly.
-def row_runs(layout):
-    groups = collections.defaultdict(list)
+# Where the rows are cut follows the macros and their halos, which a revision may move, so only
+# the row grid is kept: each row line's height and orientation, and the sites' grid in x.
+def row_grid(layout):
+    lines = collections.defaultdict(set)
+    sites, steps, starts, ends = set(), set(), [], []
     for site, x, count, step, y, orient in layout.rows:
-        groups[(site, x, count, step)].append((y, orient))
-    runs = []
-    for (site, x, count, step), members in groups.items():
-        members.sort()
-        start = 0
-        while start < len(members):
-            end = start + 1
-            pitch, pattern = 0, (members[start][1],)
-            if end < len(members):
-                pitch, pattern = members[end][0] - members[start][0], (members[start][1], members[end][1])
-                while end < len(members) and members[end][0] - members[end - 1][0] == pitch \
-                        and members[end][1] == pattern[(end - start) % 2]:
-                    end += 1
-            y = members[start][0]
-            runs.append((y, x, f"rows {site} ({layout.um(x)} {layout.um(y)}) {'/'.join(pattern)} count {end - start} "
-                               f"pitch {layout.um(pitch)} do {count[0]} by {count[1]} step {step[0]} {step[1]}"))
-            start = end
-    return [text for _, _, text in sorted(runs)]
+        if count[1] != "1" or step[1] != "0":
+            raise Unread(f"a row at y {layout.um(y)} is not one horizontal run of sites")
+        lines[y].add(orient)
+        sites.add(site)
+        steps.add(step[0])
+        starts.append(x)
+        ends.append((x, int(count[0])))
+    if len(sites) != 1 or len(steps) != 1:
+        raise Unread(f"rows of several sites or steps: {sorted(sites)}, {sorted(steps)}")
+    site, step = sites.pop(), decimal.Decimal(steps.pop())
+    unit = step * layout.units
+    origin = min(starts)
+    if any((x - origin) % unit for x in starts):
+        raise Unread("a row off the site grid of the others")
+    heights = sorted(lines)
+    if any(len(lines[y]) != 1 for y in heights):
+        raise Unread("a row line with two orientations")
+    pitches = {b - a for a, b in zip(heights, heights[1:])}
+    if len(pitches) > 1:
+        raise Unread(f"row lines at {len(pitches)} different pitches")
+    pattern = [lines[y].pop() for y in heights]
+    if any(pattern[index] != pattern[index % 2] for index in range(len(pattern))):
+        raise Unread("row orientations that do not alternate")
+    end = max(x + count * unit for x, count in ends)
+    pitch = layout.um(pitches.pop()) if pitches else "0"
+    return [f"rows {site} {len(heights)} lines from y {layout.um(heights[0])} at a pitch of {pitch}, "
+            f"{'/'.join(pattern[:2])}, sites of {step} from x {layout.um(origin)} to {layout.um(int(end))}"]
 
 
 parser = argparse.ArgumentParser(description="Writes the digest of a top's layout: die area, rows and pins.")
@@ -182,11 +192,15 @@ except (OSError, Unread) as error:
     print(f"FAIL layout digest: {error}")
     sys.exit(1)
 
-runs = row_runs(layout)
+try:
+    runs = row_grid(layout)
+except Unread as error:
+    print(f"FAIL layout digest: {args.def_file}: {error}")
+    sys.exit(1)
 ports = sorted(line for pin in layout.pins for line in pin)
 body = [f"die {layout.die}"] + runs + ports
 text = "\n".join([f"Layout digest of {args.title or args.def_file}"] + body) + "\n"
-summary = f"die {layout.die}, {len(layout.rows)} rows in {len(runs)} runs, {len(layout.pins)} pins with {len(ports)} ports"
+summary = f"die {layout.die}, {len(layout.rows)} rows on one grid, {len(layout.pins)} pins with {len(ports)} ports"
 if args.out:
     with open(args.out, "w") as handle:
         handle.write(text)
