@@ -24,8 +24,19 @@ module adccal_tile_slice #(
   end
 
   // clock gates
+  // The term gate opens with the beat's valid at the slice input, which is the slice's valid
+  // one cycle later, so a term is loaded for each valid beat and held while the accumulators
+  // do not read it.
+  logic term_clk;
   logic accumulator_clk;
   logic snapshot_clk;
+
+  adccal_clock_gate u_term_gate (
+    .clk         (clk),
+    .enable      (beat_valid),
+    .test_enable (scan_en),
+    .gated_clk   (term_clk)
+  );
 
   adccal_clock_gate u_accumulator_gate (
     .clk         (clk),
@@ -80,8 +91,11 @@ module adccal_tile_slice #(
     .WIDTH      (adccal_pkg::S0_WIDTH)
   ) u_sum0 (
     .clk             (clk),
+    .scan_en         (scan_en),
+    .term_clk        (term_clk),
     .accumulator_clk (accumulator_clk),
     .snapshot_clk    (snapshot_clk),
+    .valid           (slice_valid),
     .restart         (slice_restart),
     .next_term       (sample_current),
     .snapshot_sum    (snapshot_sum[0])
@@ -92,8 +106,11 @@ module adccal_tile_slice #(
     .WIDTH      (adccal_pkg::S1_WIDTH)
   ) u_sum1 (
     .clk             (clk),
+    .scan_en         (scan_en),
+    .term_clk        (term_clk),
     .accumulator_clk (accumulator_clk),
     .snapshot_clk    (snapshot_clk),
+    .valid           (slice_valid),
     .restart         (slice_restart),
     .next_term       (product_decision),
     .snapshot_sum    (snapshot_sum[1])
@@ -104,8 +121,11 @@ module adccal_tile_slice #(
     .WIDTH      (adccal_pkg::S2_WIDTH)
   ) u_sum2 (
     .clk             (clk),
+    .scan_en         (scan_en),
+    .term_clk        (term_clk),
     .accumulator_clk (accumulator_clk),
     .snapshot_clk    (snapshot_clk),
+    .valid           (slice_valid),
     .restart         (slice_restart),
     .next_term       (product_step),
     .snapshot_sum    (snapshot_sum[2])
@@ -123,8 +143,11 @@ module adccal_tile_slice #(
       .WIDTH      (adccal_pkg::LAG_WIDTH)
     ) u_sum (
       .clk             (clk),
+      .scan_en         (scan_en),
+      .term_clk        (term_clk),
       .accumulator_clk (accumulator_clk),
       .snapshot_clk    (snapshot_clk),
+      .valid           (slice_valid),
       .restart         (slice_restart),
       .next_term       (product_lag),
       .snapshot_sum    (snapshot_sum[2+lag])
