@@ -49,6 +49,8 @@ if {![file exists signoff/$level.toml]} { fail "signoff/$level.toml not found" }
 set config [read_text signoff/$level.toml]
 if {[regexp -line {^include\s*=\s*(.*)$} $config -> includes]} {
     foreach include [regexp -all -inline {[^\s",\[\]]+} $includes] {
+        # the power window of the peak workload, which the configuration's vars default to
+        set include [string map {$workload workload} $include]
         if {![file exists $include]} { fail "$include, included by signoff/$level.toml, not found" }
         append config \n [read_text $include]
         lappend config_files $include

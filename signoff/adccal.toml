@@ -1,6 +1,10 @@
 # 1.125 GHz grade of the top, built from the ECO revision's sources
-include = ["signoff/adccal.limits.toml", "signoff/adccal.common.toml"]
+include = ["signoff/adccal.limits.toml", "signoff/adccal.common.toml", "signoff/windows/adccal.$workload.toml"]
 design = "build/eco/design.json"
+
+[vars]
+# the power window: the workload run from its first beat to its last, or the gaps run with -D workload=gaps
+workload = "workload"
 
 [files]
 synth = "build/adccal/1_synth.v"

@@ -1,9 +1,11 @@
 # 1.2 GHz grade of the top, built from the ECO revision's sources
-include = ["signoff/adccal_1200.limits.toml", "signoff/adccal.common.toml"]
+include = ["signoff/adccal_1200.limits.toml", "signoff/adccal.common.toml", "signoff/windows/adccal_1200.$workload.toml"]
 design = "build/grade_1200/design.json"
 
 # the layout judged and the 1.125 GHz top it is held to; CI sets both to placed layouts
 [vars]
+# the power window: the workload run from its first beat to its last, or the gaps run with -D workload=gaps
+workload = "workload"
 layout = "build/adccal_1200/6_final.def"
 start = "build/adccal/6_final.def"
 

@@ -1,5 +1,9 @@
-include = "signoff/adccal_tile.limits.toml"
+include = ["signoff/adccal_tile.limits.toml", "signoff/windows/adccal_tile.$workload.toml"]
 design = "designs/adccal_tile.json"
+
+[vars]
+# the power window: the workload run from its first beat to its last, or the gaps run with -D workload=gaps
+workload = "workload"
 
 [files]
 synth = "build/adccal_tile/1_synth.v"

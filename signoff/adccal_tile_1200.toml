@@ -1,6 +1,10 @@
 # 1.2 GHz grade of the tile, the base tile's sources
-include = "signoff/adccal_tile_1200.limits.toml"
+include = ["signoff/adccal_tile_1200.limits.toml", "signoff/windows/adccal_tile_1200.$workload.toml"]
 design = "build/grade_1200/adccal_tile.json"
+
+[vars]
+# the power window: the workload run from its first beat to its last, or the gaps run with -D workload=gaps
+workload = "workload"
 
 [files]
 synth = "build/adccal_tile_1200/1_synth.v"
