@@ -114,7 +114,7 @@ build/$(1)/4_cts.odb: build/$(1)/4_cts.stamp
 
 # global route and repair
 build/$(1)/5_grt.stamp: build/$(1)/4_cts.odb FORCE
-	$$(call stamp,$$< $$($(1)_setup) flow/lib/route.tcl $$($(1)_flow)/eco.tcl,$$(LAYOUT) $$(TOOL_VERSIONS))
+	$$(call stamp,$$< $$($(1)_setup) flow/lib/route.tcl flow/lib/leakage.tcl $$($(1)_flow)/eco.tcl,$$(LAYOUT) $$(TOOL_VERSIONS))
 build/$(1)/5_grt.odb: build/$(1)/5_grt.stamp
 	LEVEL=$(1) BUILD=build/$(1) $$(LAYOUT) build/$(1)/5_grt.log flow/lib/route.tcl > /dev/null
 
@@ -276,6 +276,14 @@ signoff:
 
 # views for the integration of the block
 -include handoff.mk
+
+# power windows, census by unit and group, the targets against release 1.4, and the drop split
+-include census.mk
+-include drop.mk
+
+# the tile's own test of its sums, and the proofs of its clock gating
+-include tilesums.mk
+-include power.mk
 
 # proof jobs for the two surviving mutants of the top, both undecided (run 028)
 -include tools/mutant_proofs.mk

@@ -102,9 +102,10 @@ for {set column 1} {$column < $columns} {incr column} {
 # The capture macros stand in two pairs in the north half of the east region, a channel
 # away from the array, so that the spine's nets can turn north and south before them and
 # need not all cross the first macro on M6. The west macro of each pair is MY and the east
-# one R0, so that their pins face a shared channel. The banks stand in a row on the south
-# edge under the first three capture columns, bank 0 and bank 1 sharing a channel and
-# bank 2 turning its pins east to the logic.
+# one R0, so that their pins face a shared channel. The banks stand in a row under the first
+# three capture columns, bank 0 and bank 1 sharing a channel and bank 2 turning its pins east
+# to the logic. The row is centred on a row of VSS bumps: on the south edge, 27 um from it,
+# bank 1 held the block's worst drop.
 lassign [size_of fakeram_256x128] memory_width capture_height
 set east_x [expr {$array_x + $array_width}]
 set pair_step [expr {$memory_width + 2 * $macro_halo + $capture_channel}]
@@ -122,7 +123,8 @@ set capture_y [snap [expr {$die_height - $macro_halo - $capture_height}] $memory
 foreach name [instances_of fakeram_256x128] x $memory_columns orientation {MY R0 MY R0} {
     place_macro -macro_name $name -location [list [snap $x 0.054] $capture_y] -orientation $orientation -exact
 }
-set bank_y [snap_up $macro_halo $memory_grid]
+lassign [size_of fakeram_256x64] - bank_height
+set bank_y [snap [expr {$bank_feed_y - $bank_height / 2}] $memory_grid]
 foreach name [instances_of fakeram_256x64] x [lrange $memory_columns 0 2] orientation {MY R0 MY} {
     place_macro -macro_name $name -location [list [snap $x 0.054] $bank_y] -orientation $orientation -exact
 }
@@ -294,34 +296,37 @@ foreach bterm [$block getBTerms] {
 set unbuffered_nets [lsort -unique $unbuffered_nets]
 
 # spare clusters
-# The control logic stands in the east region between the bank row and the capture macros,
-# with the AXI slave and the reset synchronizers east of the banks, and the feeder in the
-# west strip. Six clusters cover the field between the macro rows, two rows of three, one
-# stands east of the banks beside the AXI pins, one at the east end of the spine beside the
-# capture control, and two in the west strip beside the feeder.
+# The control logic stands in the east region around the bank row, which is centred on a
+# VSS bump row: the LMS sequencer and the register unit south of the banks and east of them,
+# the drain and the capture read between the banks and the capture macros, with the AXI
+# slave and the reset synchronizers east of the banks, and the feeder in the west strip.
+# Three clusters stand south of the banks and three north of them, one east of the banks
+# beside the AXI pins, one at the east end of the spine beside the capture control, and two
+# in the west strip beside the feeder.
 set field_west $die_width
-set field_south 0.0
 set field_north $die_height
+set banks_south $die_height
+set banks_north 0.0
 set banks_east 0.0
 foreach name [concat [instances_of fakeram_256x128] [instances_of fakeram_256x64]] {
     set box [[$block findInst $name] getBBox]
     set field_west [expr {min($field_west, double([$box xMin]) / $dbu - $macro_halo)}]
     if {[[[$block findInst $name] getMaster] getName] eq "fakeram_256x64"} {
-        set field_south [expr {max($field_south, double([$box yMax]) / $dbu + $macro_halo)}]
+        set banks_south [expr {min($banks_south, double([$box yMin]) / $dbu - $macro_halo)}]
+        set banks_north [expr {max($banks_north, double([$box yMax]) / $dbu + $macro_halo)}]
         set banks_east [expr {max($banks_east, double([$box xMax]) / $dbu + $macro_halo)}]
     } else {
         set field_north [expr {min($field_north, double([$box yMin]) / $dbu - $macro_halo)}]
     }
 }
 set spare_clusters {}
-foreach row {1 3} {
+foreach y [list [expr {$banks_south / 2}] [expr {($banks_north + $field_north) / 2}]] {
     foreach column {1 3 5} {
         lappend spare_clusters [list c[llength $spare_clusters] \
-            [expr {$field_west + $column * ($die_width - $field_west) / 6}] \
-            [expr {$field_south + $row * ($field_north - $field_south) / 4}]]
+            [expr {$field_west + $column * ($die_width - $field_west) / 6}] $y]
     }
 }
-lappend spare_clusters [list c6 [expr {($banks_east + $die_width) / 2}] [expr {$field_south / 2}]]
+lappend spare_clusters [list c6 [expr {($banks_east + $die_width) / 2}] [expr {($banks_south + $banks_north) / 2}]]
 lappend spare_clusters [list c7 [expr {$east_x - 15.0}] [expr {$die_height / 2}]]
 lappend spare_clusters [list c8 [expr {$array_x / 2}] [expr {$die_height / 3}]]
 lappend spare_clusters [list c9 [expr {$array_x / 2}] [expr {2 * $die_height / 3}]]

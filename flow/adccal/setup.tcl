@@ -28,6 +28,8 @@ set pin_register_reach 20.0
 set macro_halo 2.0
 set memory_pin_layer M4
 set memory_channel 6.0
+# the VSS bump row that the banks straddle, as the integration notes give the bumps
+set bank_feed_y 50.0
 set capture_channel 3.06
 set row_min_width 2.5
 set pin_layers_across {M4 M6}
@@ -88,6 +90,10 @@ set axi_delay_step 20
 # The scan enable tree's inverters are sized up as its buffers are: setup repair left an
 # INVx1 of the tile's tree driving eleven clock-gate SE pins 29 ps past the slew limit.
 set scan_enable_inverters 1
+
+# setup slack that leakage recovery leaves on global routes: 10 ps left the tile 1.3 ps at
+# sign-off
+set leakage_margin 25
 
 # hold repair, in ps beyond the constraints' own uncertainty
 set hold_margin 10

@@ -2,8 +2,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # core size
-# The core is the setup's, which the top's floorplan is made for. The cell area is reported
-# against it, counting the flops as the scan twins that come in next.
+# The cell area counts the flops as the scan twins that come in next.
 set area 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -13,10 +12,13 @@ foreach inst [$block getInsts] {
     }
     set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
+set core_width [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {min($die_height - 2 * $core_margin, floor($area / $utilization / $core_width / 0.54 + 1e-6) * 0.54)}]
 puts [format "floorplan: cells %.1f um2, core %.3f x %.3f um (%.1f%% of it), die %.3f x %.3f um" \
     $area $core_width $core_height [expr {100 * $area / ($core_width * $core_height)}] $die_width $die_height]
+if {$area / ($core_width * $core_height) > $utilization + 0.02} {
+    error [format "floorplan: cells of %.1f um2 fill %.1f%% of the largest core in the die" $area [expr {100 * $area / ($core_width * $core_height)}]]
+}
 
 initialize_floorplan -site $kit_site \
     -die_area [list 0 0 $die_width $die_height] \
@@ -63,7 +65,9 @@ for {set bit 0} {$bit < 6} {incr bit} { lappend data_pins "drain_sel\[$bit\]" }
 for {set bit 0} {$bit < 40} {incr bit} { lappend data_pins "drain_sum\[$bit\]" }
 
 source flow/lib/pins.tcl
-set stripe [expr {$core_width / $scan_chains}]
+# The pins keep their places whatever the core's size: each takes its share of the edge
+# between the core margins of a core that fills the die.
+set stripe [expr {($die_width - 2 * $core_margin) / $scan_chains}]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set west [expr {$core_margin + $chain * $stripe}]
     place_pins_along [list "$scan_in_port\[$chain\]"] $pin_layer north $west [expr {$west + 2}]

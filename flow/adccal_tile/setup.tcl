@@ -12,14 +12,15 @@ set macros {}
 set hard_blocks {}
 
 # floorplan
-# The core is fixed, as the top's floorplan places eight tiles of 72.306 x 72.360 um. It is
-# 1,319 sites wide and 132 pairs of rows high, so that the MX copies in the north row keep their
-# rails in step with the south row. Its cells filled it to 60% at the RTL freeze, and the
-# layout check counts the repair from there.
+# The die is fixed, as the top's floorplan places eight tiles of 72.306 x 72.360 um. The core
+# spans the die's width within its margins, so that the supply straps and the pins placed
+# between them stand where they did when the core filled the die, and its height, in pairs of
+# rows so that the MX copies in the north row keep their rails in step with the south row,
+# is sized for the cells at the starting utilization.
 set macro_orientations {}
 set utilization 0.60
-set core_width 71.226
-set core_height 71.280
+set die_width 72.306
+set die_height 72.360
 set core_margin 0.54
 set pin_layer M5
 set pin_edge north
@@ -56,6 +57,10 @@ set clock_sink_slew_max 60
 # The scan enable tree's inverters are sized up as its buffers are: setup repair left an
 # INVx1 of the tile's tree driving eleven clock-gate SE pins 29 ps past the slew limit.
 set scan_enable_inverters 1
+
+# setup slack that leakage recovery leaves on global routes: 10 ps left the tile 1.3 ps at
+# sign-off
+set leakage_margin 25
 
 # hold repair, in ps beyond the constraints' own uncertainty
 set hold_margin 10

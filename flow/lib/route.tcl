@@ -15,6 +15,10 @@ report_stage 5_grt_first
 # the design's own repair, which both grades share
 source flow/$design/eco.tcl
 
+# leakage recovery, keeping leakage_margin of setup slack
+estimate_parasitics -global_routing
+source flow/lib/leakage.tcl
+
 estimate_parasitics -global_routing
 report_stage 5_grt
 save_stage 5_grt
