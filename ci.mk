@@ -5,7 +5,7 @@ CI_FUNCTION_CHECKS := lock,design,bench,mutants,coverage
 
 CI_STEPS := top_function tile_function bench_faults invariants tile_place tile_equiv tile_early top_early tile_check \
 	tile_spare_fault top_floorplan top_place top_check top_check_fault top_spare_fault tile_1200_early top_1200_early \
-	top_1200_place drop_in layout_digest
+	top_1200_place drop_in layout_digest tile_power
 
 # sign-off run: $(call ci_signoff,CONFIG,OPTIONS,OUT)
 # Under --only and --early the best verdict is partial, so a last line without it fails the step.
@@ -19,6 +19,9 @@ ci-top_function: eco-source
 	$(call ci_signoff,signoff/adccal.toml,--only $(CI_FUNCTION_CHECKS),build/ci/top_function)
 ci-tile_function:
 	$(call ci_signoff,signoff/adccal_tile.toml,--only $(CI_FUNCTION_CHECKS),build/ci/tile_function)
+
+# the tile's gated accumulators against release 1.4's tile, and its own test of the sums
+ci-tile_power: tile-power-proof tile-sums
 
 # power-up from random starts, and the bench's own checks on their faults
 ci-bench_faults: power-up-starts late-trim-fault close-fault

@@ -4,7 +4,9 @@ tile_power_dir := build/tile_power_proof
 tile_power_release := a710dc9
 tile_power_timeout := 1200
 
-# release 1.4's tile files, renamed so that both tiles elaborate together
+# release 1.4's tile files, committed as they were at its commit, renamed so that both tiles
+# elaborate together
+tile_power_reference := tests/release_1.4/rtl
 tile_power_release_files := adccal_tile_accumulator.sv adccal_tile_slice.sv adccal_tile.sv
 tile_power_release_copy := $(addprefix $(tile_power_dir)/release/release_,$(tile_power_release_files))
 
@@ -49,10 +51,19 @@ tile_power_proof = mkdir -p $(1); start=$$(date +%s); status=0; \
 .PHONY: tile-power-proof tile-power-proof-faults tile-power-release
 tile-power-release:
 	@mkdir -p $(tile_power_dir)/release
-	@set -o pipefail; for file in $(tile_power_release_files); do \
-		git show $(tile_power_release):rtl/$$file | sed 's/\badccal_tile\w*/release_&/g' > $(tile_power_dir)/release/release_$$file \
-			|| { echo "FAIL tile power proof: no rtl/$$file at $(tile_power_release)"; exit 1; }; \
+	@for file in $(tile_power_release_files); do \
+		test -f $(tile_power_reference)/$$file || { echo "FAIL tile power proof: no $(tile_power_reference)/$$file"; exit 1; }; \
+		sed 's/\badccal_tile\w*/release_&/g' $(tile_power_reference)/$$file > $(tile_power_dir)/release/release_$$file; \
 	done
+
+# The committed copy must be release 1.4's files, as the repository's history gives them.
+.PHONY: tile-power-reference
+tile-power-reference:
+	@status=0; for file in $(tile_power_release_files); do \
+		if git show $(tile_power_release):rtl/$$file | cmp -s - $(tile_power_reference)/$$file; \
+			then echo "tile power reference: $$file equals release 1.4's"; \
+			else echo "FAIL tile power reference: $$file differs from rtl/$$file at $(tile_power_release), or that is not found"; status=1; fi; \
+	done; exit $$status
 
 tile-power-proof: tile-power-release
 	@$(call tile_power_proof,$(tile_power_dir)/proof,$(tile_power_rtl))

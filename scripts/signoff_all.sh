@@ -160,6 +160,41 @@ verdict_layout_digest() {
     fi
 }
 
+verdict_tile_power() {
+    if need "$1" 3 "^tile power reference: .* equals release 1.4's" && need "$1" 1 '^PASS tile power proof: 9 jobs proved' \
+        && need "$1" 2 '^tile power fault [a-z_]+: found' \
+        && need "$1" 1 '^tile sums: exit 0, BENCH PASS' && need "$1" 1 '^tile sums fault: found'; then
+        echo "PASS: the tile proved equal to release 1.4's, its sums test passes, and each fault is found"
+    else
+        echo "FAIL: a proof or the sums test failed, or a fault was not found"
+    fi
+}
+
+verdict_power_windows() {
+    if need "$1" 1 '^power windows: 8 files equal signoff/windows' && need "$1" 1 '^power windows with one bound moved: found'; then
+        echo "PASS: both benches give the committed windows, and a moved bound is found"
+    else
+        echo "FAIL: a window differs, or the moved bound was not found"
+    fi
+}
+
+verdict_power_typical() {
+    if need "$1" 4 '^SIGNOFF PARTIAL ' && need "$1" 4 '^power census of .*: exit 0,'; then
+        echo "PASS: the four typical-window runs and their census"
+    else
+        echo "FAIL: a typical-window run or its census failed"
+    fi
+}
+
+verdict_power_targets() {
+    if need "$1" 8 '^power census of .*: exit 0,' && need "$1" 2 '^PASS power targets' \
+        && need "$1" 2 '^power targets [0-9]+ against a copy 30% lower: found'; then
+        echo "PASS: $(grep -h '^logic power, ' "$1" | head -4 | awk '{print $3, $NF}' | paste -sd, - | sed 's/,/, /g')"
+    else
+        echo "FAIL: a target missed, a census failed, or the fault was not found"
+    fi
+}
+
 only="$*"
 
 # layout of every level, tiles first, since the tops read their views, then both tops against
@@ -188,6 +223,12 @@ step reset_sim 20 "make reset-sim"
 step bench_checks 20 "make power-up-starts late-trim-fault late-irq-fault"
 step invariants 30 "make invariants invariants-fault"
 step routed_check 20 "make adccal_tile-check-routed adccal-check-routed"
+
+# the tile's gated accumulators, its own test, and power on both windows against release 1.4's
+step tile_power 30 "make tile-power-reference tile-power-proof tile-power-proof-faults tile-sums tile-sums-fault"
+step power_windows 20 "make power-windows power-windows-fault"
+step power_typical 120 "make power-typical"
+step power_targets 60 "make power-census-all power-targets power-targets-fault"
 
 # the same on the 1.2 GHz grade
 step flat_timing_1200 30 "make flat-timing GRADE=1200"
