@@ -51,7 +51,7 @@ flat-timing:
 loop-report:
 	$(timing_prepare)
 	@$(call timing_session,scripts/loop_report.tcl,SS,$(runs_out)/loop_report.txt,$(timing_dir)/loop.log); status=$$?; \
-	sed -n '4,6p' $(runs_out)/loop_report.txt; exit $$status
+	sed -n '4,7p' $(runs_out)/loop_report.txt; exit $$status
 
 # Each bad input must fail its check: the core period cut to 700 ps, and one accumulator of
 # the tile whose register outputs drive nothing.

@@ -33,6 +33,7 @@ set rows {}
 set faults {}
 set totals {slvt 0 lvt 0 rvt 0 other 0}
 set worst ""
+set worst_enable ""
 set with_path 0
 set listed {}
 for {set tile 0} {$tile < $size(TILES)} {incr tile} {
@@ -44,7 +45,7 @@ for {set tile 0} {$tile < $size(TILES)} {incr tile} {
             dict set listed $group 1
             if {$bits != $width} { lappend faults "$label: $bits of $width accumulator bits found" }
             if {!$bits} {
-                lappend rows [list $tile $slice $sum $bits - - - - - - -]
+                lappend rows [list $tile $slice $sum $bits - - - - - - - -]
                 continue
             }
 
@@ -53,7 +54,7 @@ for {set tile 0} {$tile < $size(TILES)} {incr tile} {
             set path [lindex [find_timing_paths -from $cells -to $ends -path_delay max -group_path_count 1 -endpoint_path_count 1] 0]
             if {$path eq ""} {
                 lappend faults "$label: no feedback path"
-                lappend rows [list $tile $slice $sum $bits none - - - - - -]
+                lappend rows [list $tile $slice $sum $bits none - - - - - - -]
                 continue
             }
 
@@ -79,8 +80,21 @@ for {set tile 0} {$tile < $size(TILES)} {incr tile} {
             if {$slack < 0} { lappend faults "$label: slack [format %.1f $slack] ps" }
             if {$worst eq "" || $slack < [lindex $worst 0]} { set worst [list $slack $label $from_bit $to_bit] }
             incr with_path
+
+            # the lower bits' carry into the upper bits' clock gate
+            set enable_slack -
+            set enable_pin [get_pins -quiet "$group.u_upper_gate.u_cell/ENA"]
+            set enable_path [expr {$enable_pin eq "" ? "" : [lindex [find_timing_paths -to $enable_pin -path_delay max -group_path_count 1] 0]}]
+            if {$enable_path eq ""} {
+                lappend faults "$label: no path into the upper bits' clock gate"
+            } else {
+                set enable_slack [expr {[$enable_path slack] * 1e12}]
+                if {$enable_slack < 0} { lappend faults "$label: enable slack [format %.1f $enable_slack] ps" }
+                if {$worst_enable eq "" || $enable_slack < [lindex $worst_enable 0]} { set worst_enable [list $enable_slack $label] }
+                set enable_slack [format %.1f $enable_slack]
+            }
             lappend rows [list $tile $slice $sum $bits [format %.1f $slack] $from_bit $to_bit [dict size $on_path] \
-                [dict get $mix slvt] [dict get $mix lvt] [dict get $mix rvt]]
+                [dict get $mix slvt] [dict get $mix lvt] [dict get $mix rvt] $enable_slack]
         }
     }
 }
@@ -102,6 +116,9 @@ if {$worst ne ""} {
     lassign $worst slack label from_bit to_bit
     puts $out [format "Worst feedback slack: %.1f ps, %s, bit %s to bit %s." $slack $label $from_bit $to_bit]
 }
+if {$worst_enable ne ""} {
+    puts $out [format "Worst enable slack of an upper bits' clock gate: %.1f ps, %s." {*}$worst_enable]
+}
 if {$all_cells} {
     puts $out [format "Cells on the worst path of every accumulator, %d in all: SLVT %d (%.1f%%), LVT %d (%.1f%%), RVT %d (%.1f%%)." $all_cells \
         [dict get $totals slvt] [expr {100.0 * [dict get $totals slvt] / $all_cells}] \
@@ -109,11 +126,12 @@ if {$all_cells} {
         [dict get $totals rvt] [expr {100.0 * [dict get $totals rvt] / $all_cells}]]
 }
 puts $out "Each path runs from one bit of an accumulator through its adder and restart select into a bit of the same accumulator."
+puts $out "Enable is the worst path into the enable of the accumulator's upper bits' clock gate, through the lower bits' carry."
 puts $out ""
-puts $out [format "%-5s %-5s %-4s %4s %10s %5s %5s %5s %5s %5s %5s" Tile Slice Sum Bits "Slack ps" From To Cells SLVT LVT RVT]
+puts $out [format "%-5s %-5s %-4s %4s %10s %5s %5s %5s %5s %5s %5s %11s" Tile Slice Sum Bits "Slack ps" From To Cells SLVT LVT RVT "Enable ps"]
 foreach row $rows {
-    lassign $row tile slice sum bits slack from_bit to_bit count slvt lvt rvt
-    puts $out [format "%-5s %-5s %-4s %4s %10s %5s %5s %5s %5s %5s %5s" $tile [expr {$tile * $size(TILE_SLICES) + $slice}] $sum $bits $slack $from_bit $to_bit $count $slvt $lvt $rvt]
+    lassign $row tile slice sum bits slack from_bit to_bit count slvt lvt rvt enable
+    puts $out [format "%-5s %-5s %-4s %4s %10s %5s %5s %5s %5s %5s %5s %11s" $tile [expr {$tile * $size(TILE_SLICES) + $slice}] $sum $bits $slack $from_bit $to_bit $count $slvt $lvt $rvt $enable]
 }
 if {[llength $faults]} {
     puts $out "\nFaults\n"

@@ -13,11 +13,11 @@ TABLE_COLUMNS = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "
 COMPONENTS = ["internal", "switching", "leakage", "total"]
 MATCH_TOLERANCE = 1e-3
 
-CONNECTED = re.compile(r"(_\d+_(_\d+)?|(rebuffer|load_slew|hold|port_buffer|axi_clk_delay|max_length|remap|wire"
+CONNECTED = re.compile(r"(_\d+_(_\d+)?|(rebuffer|load_slew|hold|hold_input|port_buffer|axi_clk_delay|max_length|remap|wire"
                        r"|scan_lockup_)\d+|clkbuf_\w+)$")
 PHYSICAL = re.compile(r"(FILLER|TAP_|PHY_EDGE_|spare_)")
 NOT_IN_NETLIST = re.compile(r"(FILLER|TAP_|PHY_EDGE_)")
-HOLD_AND_PORT = re.compile(r"(hold|port_buffer)\d+$")
+HOLD_AND_PORT = re.compile(r"(hold|hold_input|port_buffer)\d+$")
 SCAN_PINS = {"SE", "SI"}
 
 GROUPS = ["clock tree cells", "register clock pins", "register data", "combinational logic",
@@ -1050,7 +1050,7 @@ def main():
     if not 1 <= arguments.threads <= 4:
         print("FAIL power census: at most 4 threads")
         return 1
-    out = arguments.out.rstrip("/")
+    out = os.path.abspath(arguments.out.rstrip("/"))
     try:
         if not os.path.isdir(out):
             fail(f"{out} is not a folder")
