@@ -782,6 +782,12 @@ whole sites (1,319 sites, 71.226 um) and its height to pairs of rows (264 rows, 
 north row keep their rails in step with the south row. With a core margin of 0.54 um on each side the tile is 72.306 um
 wide and 72.360 um tall (run 001). It starts at 3,041.7 / (71.226 x 71.280) = 59.9%.
 
+From release 1.5 the die stays at that size and the core is sized within it. The tile's gated accumulators need fewer
+cells, 2,935.2 um\ :sup:`2` as scan twins at 1.125 GHz and 3,001.6 um\ :sup:`2` at 1.2 GHz (run 037), which would
+start at 57.8% and 59.1% of release 1.4's core. The core therefore keeps the full width of 71.226 um, so that the M5
+straps and the pins between them stand where they did, and takes the height that 60% gives in pairs of rows: 68.580 um
+(60.1%) at 1.125 GHz and 70.200 um (60.0%) at 1.2 GHz. The rows above it, up to the die's north margin, stay empty.
+
 The tile's 172 signal pins at L = 3 are on M5 along its whole spine-facing edge, on tracks clear of the M5 straps, about
 one pin in every eight M5 tracks. The slices run west to east in sample order, the shared controls and the clock sit in
 the middle, and the drain port is at the east end, towards the drain. Each scan chain starts and ends within its own sixth
@@ -1081,13 +1087,15 @@ inverted output and most drive an inverter behind it.
 
 The clusters follow the data flow. In the tile the accumulators of the eight slices fill the whole core, so the nine
 clusters stand on a three by three grid over it, and any change to an accumulator finds one within 12 um. The tile's eight
-copies share one fix, because they share one layout. At the top the control logic stands in the east region between the
-bank row and the capture macros, with the AXI slave east of the banks and the feeder in the west strip. Six clusters
-cover that field in two rows of three, one stands east of the banks beside the AXI pins, one at the east end of the spine
-beside the capture control, and two in the west strip beside the feeder. The seven clusters of the east region lie within
-40 um of the register unit (in the layout of release 1.2 its cells stand within x = 363 to 420 um and y = 49 to 67 um).
+copies share one fix, because they share one layout. At the top the bank row is centred on a row of VSS bumps
+(section Power and IR drop), so the control logic stands around it: the LMS sequencer and the register unit south and
+east of the banks, the drain and the capture read between the banks and the capture macros, the AXI slave east of the
+banks and the feeder in the west strip. Three clusters stand south of the banks and three north of them, one stands east
+of the banks beside the AXI pins, one at the east end of the spine beside the capture control, and two in the west strip
+beside the feeder.
 The centres below are those of the placed clusters, measured on the floorplan, and the CI layout check holds each cluster
-to its cells and to within 2 um of its centre.
+to its cells and to within 2 um of its centre. The tile's are those of the 1.125 GHz grade; the 1.2 GHz tile's core is
+1.62 um taller (section Tile), so its clusters stand up to 1.35 um further north.
 
 .. list-table::
    :header-rows: 1
@@ -1099,52 +1107,52 @@ to its cells and to within 2 um of its centre.
      - Beside
    * - ``adccal_tile``
      - c0
-     - 12.4, 12.4
+     - 12.4, 12.0
      - slices' S0 to S2 sums, south-west
    * - ``adccal_tile``
      - c1
-     - 36.1, 12.4
+     - 36.1, 12.0
      - slices' S0 to S2 sums, south
    * - ``adccal_tile``
      - c2
-     - 59.9, 12.4
+     - 59.9, 12.0
      - slices' S0 to S2 sums, south-east
    * - ``adccal_tile``
      - c3
-     - 12.4, 36.2
+     - 12.4, 34.8
      - lag sums, west
    * - ``adccal_tile``
      - c4
-     - 36.1, 36.2
+     - 36.1, 34.8
      - lag sums and the slices' clock gates
    * - ``adccal_tile``
      - c5
-     - 59.9, 36.2
+     - 59.9, 34.8
      - lag sums, east
    * - ``adccal_tile``
      - c6
-     - 12.4, 59.9
+     - 12.4, 57.7
      - lag sums and the pin registers, north-west
    * - ``adccal_tile``
      - c7
-     - 36.1, 59.9
+     - 36.1, 57.7
      - lag sums, north
    * - ``adccal_tile``
      - c8
-     - 59.9, 59.9
+     - 59.9, 57.7
      - lag sums, north-east
    * - ``adccal``
      - c0
-     - 353.5, 57.5
-     - result bank read, drain
+     - 353.5, 13.2
+     - LMS sequencer and the result bank read, south of the banks
    * - ``adccal``
      - c1
-     - 391.5, 57.5
-     - register unit
+     - 391.5, 13.2
+     - LMS sequencer, south of the banks
    * - ``adccal``
      - c2
-     - 429.4, 57.5
-     - register unit, AXI slave, LMS sequencer
+     - 429.4, 13.2
+     - LMS sequencer and register unit, south-east
    * - ``adccal``
      - c3
      - 353.5, 79.9
@@ -1159,8 +1167,8 @@ to its cells and to within 2 um of its centre.
      - LMS sequencer
    * - ``adccal``
      - c6
-     - 424.0, 23.2
-     - AXI slave and reset synchronizers
+     - 424.0, 49.1
+     - AXI slave, register unit and reset synchronizers, east of the banks
    * - ``adccal``
      - c7
      - 313.5, 89.9
