@@ -18,19 +18,19 @@ adccal,wire_length_um,553460
 adccal_1200,bench_beats_per_kcycle,1000
 adccal_1200,bench_workload_end_ns,6352
 adccal_1200,bench_workload_start_ns,65
-adccal_1200,cell_area_um2,6062.15
+adccal_1200,cell_area_um2,6066.49
 adccal_1200,core_area_um2,80653.6
 adccal_1200,die_area_um2,80653.6
 adccal_1200,excepted_endpoints,8
 adccal_1200,exceptions,6
-adccal_1200,hold_slack_ns,0.009278
+adccal_1200,hold_slack_ns,0.004245
 adccal_1200,max_delays_ns,0.8333
 adccal_1200,period_ns,0.8333
-adccal_1200,power_mw,137.421
-adccal_1200,setup_slack_ns,0.013904
-adccal_1200,synth_cells,20364
+adccal_1200,power_mw,159.151
+adccal_1200,setup_slack_ns,0.001793
+adccal_1200,synth_cells,20437
 adccal_1200,timed_endpoints,39702
-adccal_1200,wire_length_um,556967
+adccal_1200,wire_length_um,560253
 adccal_eco,bench_beats_per_kcycle,1000
 adccal_eco,bench_workload_end_ns,6763
 adccal_eco,bench_workload_start_ns,69
