@@ -243,7 +243,7 @@ handoff-faults: $(handoff_dir)/adccal_ss.lib $(handoff_dir)/adccal_tile.func.sdc
 	@$(call handoff_fault,$(call handoff_copy,$(handoff_faults)/absent.scandef,$(handoff_faults)/copy.scandef),missing scan chain definition,$(handoff_faults)/scandef.log,is missing)
 	@sed 's|^netlist $(handoff_tile)/6_final.v .*|netlist $(handoff_tile)/6_final.v 0000000000000000000000000000000000000000000000000000000000000000|' \
 		$(handoff_fault_scandef) > $(handoff_faults)/other_netlist.scandef
-	@$(call handoff_fault,python3 scripts/scandef_netlists.py $(handoff_faults)/other_netlist.scandef$(handoff_own_tile) \
+	@$(call handoff_fault,python3 scripts/scandef_netlists.py $(handoff_faults)/other_netlist.scandef $(handoff_own_tile) \
 		--netlist $(handoff_tile)/6_final.v $(handoff_tile)/6_final.v,scan chains of another netlist,$(handoff_faults)/other_netlist.log,than the one handed off)
 	@cp $(HANDOFF_LOOP_REPORT) $(handoff_faults)/old_loop_report.txt
 	@touch -d '2000-01-01' $(handoff_faults)/old_loop_report.txt
