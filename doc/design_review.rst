@@ -278,3 +278,85 @@ below were found in the plan; the plan and the limits carry each fix.
        any clock skew is spent in the tiles.
      - ``make ir-estimate ir_level=adccal_1200`` on the first placed top; sign-off ``ir``
      - Estimate: VSS 1.91% at 138.9 mW, 2% at about 145.8 mW. No useful skew was needed (run 034).
+
+
+The power recovery
+------------------
+
+The plan of the power recovery (Specification chapter, section Power) was checked against the requirements, the whole
+plan, the locked limits and release 1.4's records, with cases worked in operation, at window edges and against the
+budgets, before any change was made. The plan carries each fix below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 7 24 15 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - P1
+     - A split accumulator with a registered carry loses the carry at a window's close: with a 16-bit lower part at
+       0xC000 and a last lag term of 16,384, the carry reaches the upper part at the close edge, after the snapshot has
+       taken it, so the sum is 65,536 short and the next window starts 65,536 high. The locked runs' windows of 2^10 beats
+       with samples within about 100 LSB hit such a carry about once in 2,000 closes.
+     - Serious
+     - The upper bits take the carry in the same cycle, clocked only on a restart or when the carry out of the lower
+       bits differs from the term's sign, so the registers hold the binary sum in every cycle.
+     - ``make tile-power-proof`` (register by register against release 1.4's tile), the loop report with the enable
+       path, and ``make tile-sums`` (full-scale terms of both signs, a carry on a last beat at every split point, one
+       window of 2^24 beats)
+     - Proved, 9 jobs in 42 s; both checks fail on a copy with a registered carry (``tests/cases/tile_late_carry.patch``).
+       The tile test passes on the new tile (run 037).
+   * - P2
+     - The targets counted the kit's stand-in memory power: the macros' Liberty charges about 1.3 pJ on every clock
+       edge whatever the chip enable does, so a clock gate on the idle capture macros would take about 12 mW off the
+       block with no real saving.
+     - Serious
+     - The targets judge the logic power, without the macro instances; a change to the macros' clocking is judged
+       against the allowance alone.
+     - The census and ``make power-targets``, from sign-off's per-instance power
+     - Release 1.4's logic power is recorded in ``runs/power/`` (run 036); no macro's clocking was changed.
+   * - P3
+     - The workloads were not measured at their stated rates: sign-off averaged over the whole run, a fifth of which the
+       workload run spends without beats, and the gaps run averages nearer 180 than 360 beats per 1000 cycles over its
+       whole length.
+     - Serious
+     - Both runs are windowed from their first beat to their last, each level on its own run of each workload, and
+       release 1.4 is measured the same way.
+     - ``signoff/windows/`` and ``make power-windows``; the census of run 036
+     - Windows of 1000 and 359 beats per 1000 cycles. Release 1.4's 1.2 GHz top drops 2.004% on VSS on the peak window,
+       against 1.92% on the whole run (run 036).
+   * - P4
+     - The drop target did not follow from the power target: the worst VSS node sits on ``u_bank1`` 27 um south of the
+       nearest VSS feed row, and a 7 mW cut taken in the tiles west of x = 310 moves it by about 0.07 points.
+     - Serious
+     - The census splits the worst drop by unit; the banks' placement and the grid between them and the feed row are
+       candidates within the frozen outline and pins.
+     - ``make drop-split`` and sign-off ``ir`` on the peak window
+     - The memories give 81% of that node's drop; the bank row is centred on the VSS bump row at y = 50 um (run 037).
+   * - P5
+     - The pass-through stages cannot hold: ``pass_out`` must equal ``pass_in`` of two cycles earlier in every mode and
+       during either reset, and the bench checks all 257 bits every cycle.
+     - Minor
+     - The stages are struck from the candidates; only their placement can move their power.
+     - The bench's pass-through checks
+     - Unchanged.
+   * - P6
+     - Gating a register that loads every cycle is not equivalent register by register: a term register held while no
+       beat is valid has another next state, and the tile has no reset to start a sequential proof from.
+     - Minor
+     - The held term is shown never to be read: the proof compares the terms only where the accumulators read them,
+       from equal states.
+     - ``make tile-power-proof``, and its copy whose term gate opens a cycle late (``tests/cases/tile_late_term.patch``)
+     - Proved; the copy fails it on the term assertion.
+   * - P7
+     - A committed cut of release 1.4's routed top is close to a committed layout, and its rows would be missing; a cut
+       of pins alone cannot be remade by a build that no longer makes release 1.4's layout.
+     - Minor
+     - ``[frozen]`` holds the 1.2 GHz top to the 1.125 GHz top, and a committed digest of pins, row grid and die area,
+       cut once from release 1.4's routed 1.125 GHz top, ties both to release 1.4.
+     - Sign-off ``frozen``; ``make layout-digest`` and ``make layout-digest-fault`` (one pin moved)
+     - Release 1.4's two routed tops give the same digest; the moved pin is found.

@@ -7,10 +7,12 @@ the analog front end. The receive DSP abuts the west edge and drives the observa
 sample bus enters on the north edge and leaves on the south edge exactly two cycles later. The trim port, the AXI4-Lite
 slave and the interrupt are on the east edge.
 
-The block comes in two revisions with the same outline, pins and views. The ECO revision adds an interrupt at the end of
-a capture (Interface chapter) and was made from the base's routed top by reconnecting spare cells in metal, so its
-cells, fill and base layers are those of the base and only the masks of the wiring layers and vias differ. Release 1.3
-hands off the ECO revision. The tile is the same in both.
+The block came in two revisions with the same outline, pins and views. The ECO revision adds an interrupt at the end of
+a capture (Interface chapter) and was made in release 1.3 from the base's routed top by reconnecting spare cells in
+metal, so its cells, fill and base layers were those of the base and only the masks of the wiring layers and vias
+differed. Releases 1.3 and 1.4 hand off the ECO revision. From the power recovery that follows release 1.4 on, the tops
+of both grades are built from the ECO revision's sources through the normal flow, so there is one revision; its ports,
+pins, pin order and outline are release 1.4's, and its interface is unchanged.
 
 Speed grades
 ------------
@@ -45,19 +47,32 @@ A chip that uses the 1.2 GHz grade must meet the following, where the 1.125 GHz 
      - 355, 445, 445 and 890 ps
      - the same picoseconds, now of a shorter cycle, so the receive DSP, the trim receiver, the neighbouring lane and the
        AXI interconnect must meet them at 1.2 GHz
-   * - Power of one copy, sustained workload (TT)
-     - 128.1 mW
-     - 137.4 mW
-   * - Static drop, top and tile, VDD / VSS (sign-off)
-     - 0.88 / 1.79% and 0.13 / 0.14%
-     - 0.94 / 1.92% and 0.14 / 0.12%, on the same bump grid
+   * - Power of one copy at TT, peak window (1000 beats per 1000 cycles), with the macros' assumed power
+     - 149.6 mW
+     - 159.15 mW
+   * - Power of one copy at TT, typical window (359 beats per 1000 cycles), with the macros' assumed power
+     - 95.29 mW
+     - 101.07 mW
+   * - Logic power of one copy, without the macros, peak and typical window
+     - 104.02 and 49.68 mW
+     - 110.57 and 52.50 mW
+   * - Static drop on the peak window, top and tile, VDD / VSS (sign-off)
+     - 1.00 / 1.62% and 0.17 / 0.15%
+     - 1.07 / 1.72% and 0.17 / 0.17%, on the same bump grid
    * - Scan
      - 100 MHz shift, the same chains
      - the same
 
-The 1.2 GHz grade's top uses 1.92% of its 2% on VSS with bumps on the 50 um grid of section Power; a chip that feeds the
-block less well than that grid, or runs it above 1.2 GHz, needs a new analysis. Release 1.4's figures are those of
-runs 034 and 035.
+These are release 1.5's figures (runs 037 and 038), which a chip budgets per copy; the retimer has four. The typical
+window is the ADC's average rate, and the peak window full-rate traffic, which also sets the static drop. The macros'
+assumed power is the same on both windows, 45.6 mW at 1.125 GHz and 48.6 mW at 1.2 GHz, because the kit's stand-in
+model charges every clock edge; the typical figure is the top's own cells and eight tiles on the typical window with
+that macro power added. The 1.2 GHz
+grade's top uses 1.72% of its 2% on VSS with bumps on the 50 um grid of section Power; a chip that feeds the block
+less well than that grid, or runs it above 1.2 GHz, needs a new analysis. Release 1.4's figures were taken over the whole
+workload run, which averages about a fifth of its time without beats: 128.1 and 137.4 mW, and 1.79% and 1.92% on VSS.
+On the peak window release 1.4 draws 164.7 and 177.0 mW, and its 1.2 GHz top drops 2.004% on VSS, over its 2% limit
+(run 036). A chip that keeps release 1.4 keeps those figures.
 
 Clocks
 ------
@@ -114,13 +129,14 @@ M9 straps, with the two rails' grids offset by half a step. Its drop analysis fe
 along the whole length of its straps. A coarser grid, or bumps that miss the block's M9 straps, needs a new analysis. Each
 bump is taken as a single point on one strap, which is pessimistic for a real bump pad that spans several straps. With
 VDD bumps at x = 31.2 + 50i um and y = 25 + 50j um, and VSS bumps at x = 53 + 50i um and y = 50 + 50j um, the worst
-static drop under the sustained workload is 0.88% on VDD and 1.80% on VSS (run 027).
+static drop of the 1.125 GHz top on the peak window is 1.00% on VDD and 1.62% on VSS (run 037). The result banks stand
+on the VSS bump row at y = 50 um, so a chip that moves that row must move them with it.
 
 The specification's limit on static drop is 3% of the supply on each rail, counted from the block's feed points to any
 cell inside it, because the rail is shared with the ADC's digital logic. Drop ahead of the bumps is the chip's. Inside the
 block the limit is shared out between the levels, because their drops add: 2% from the bumps to the pins of the tiles and
-macros, and 1% inside a tile from its M6 pins. The sign-off runs give the following, under the activity of the
-sustained workload:
+macros, and 1% inside a tile from its M6 pins. The sign-off runs of the 1.125 GHz grade give the following, under the
+activity of the peak window (run 037):
 
 .. list-table::
    :header-rows: 1
@@ -130,22 +146,22 @@ sustained workload:
      - VDD
      - VSS
      - Limit
-   * - Top, bumps to tile and macro pins (run 027)
-     - 0.88%
-     - 1.80%
+   * - Top, bumps to tile and macro pins
+     - 1.00%
+     - 1.62%
      - 2%
-   * - Tile, M6 pins to its cells (run 027)
-     - 0.16%
-     - 0.12%
+   * - Tile, M6 pins to its cells
+     - 0.17%
+     - 0.15%
      - 1%
    * - Sum, worst case
-     - 1.04%
-     - 1.92%
+     - 1.17%
+     - 1.77%
      - 3%
 
 The sum adds the worst points of the two levels, which need not lie above each other, so it is an upper bound. The block
-draws 128.2 mW in the sustained workload (run 027), of which the eight tiles take 7.99 mW each and the seven memories the
-assumed macro powers given in the Specification chapter (Power and IR drop). Figures that rest on the memories' assumed
+draws 149.6 mW on the peak window (run 037), of which the eight tiles take 9.92 mW each and the seven memories 45.6 mW,
+their views' power and the assumed macro powers given in the Specification chapter (Power and IR drop). Figures that rest on the memories' assumed
 powers are estimates.
 
 Pins
@@ -298,11 +314,12 @@ polarity says whether it holds the bit shifted in at ``scan_in`` or its compleme
    * - ``flop POSITION NAME POLARITY``
      - Flop at POSITION, counted from 0 at ``scan_in``; POLARITY 1 where it holds the complement of the bit shifted in
 
-Every flop shifts on the rising edge of its clock pin. The tile's six chains hold 714 or 715 flops on ``clk``. In the
-base revision the top's chains 0 to 6 hold 1,092 flops and chain 7 holds 1,093, all on ``clk`` but the first 78 flops of
+Every flop shifts on the rising edge of its clock pin. The tile's six chains hold 714 or 715 flops on ``clk``. In
+release 1.3's base revision the top's chains 0 to 6 hold 1,092 flops and chain 7 holds 1,093, all on ``clk`` but the first 78 flops of
 chain 7, which are on ``axi_clk`` and are followed by the block's one lockup latch (``scan_lockup_7``, open while
 ``axi_clk`` is low). The ECO revision's new flop joins chain 4, which then holds 1,093 flops and inverts. The figures are
-those of the final netlists of runs 030 and 031. The top's chains are regrouped by clock leaf once its clock tree
+those of the final netlists of runs 030 and 031. The power recovery's tops, built from the ECO revision's sources, hold
+chains of 1,092 and 1,093 flops, 8,738 in all (run 037). The top's chains are regrouped by clock leaf once its clock tree
 is built, between the first and last flop of each chain's ``clk`` segment, so that a hop seldom joins two leaves that
 part high in the tree. Each chain keeps the flops, ends and lockup latch of the stitch after placement.
 
@@ -310,8 +327,8 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views into ``build/handoff`` from the routed databases of both levels, after ``make signoff``
-has passed on the same layouts. It hands off the top's ECO revision, and ``HANDOFF_REVISION=base`` hands off the base
-instead. ``MANIFEST`` names the revision. It fails when a view is missing or one of its checks fails, and when no passing sign-off
+has passed on the same layouts. It hands off the top built from the ECO revision's sources, the only top since the power
+recovery, and its scan check shifts the netlists that it hands off. ``MANIFEST`` names the grade and the revision. It fails when a view is missing or one of its checks fails, and when no passing sign-off
 run of the present layout of each level is found. ``MANIFEST`` gives each file's sha256 and size, the commit and whether
 the tree was clean, and the sign-off run of each level that the views come from. ``make handoff-faults`` shows each of
 the target's checks failing on a bad input. ``HANDOFF_ALLOW_UNSIGNED=1`` writes the manifest without a passing run and
@@ -320,7 +337,7 @@ were written without it (runs 029 and 032).
 
 ``HANDOFF_GRADE=1200`` hands off the 1.2 GHz grade into ``build/handoff_1200``, from its own levels ``adccal_1200`` and
 ``adccal_tile_1200`` and their sign-off runs. The grade's top is built from the ECO revision's sources, so it holds the
-capture-done interrupt in logic, and ``HANDOFF_REVISION`` does not apply to it. Its chain definitions and loop report
+capture-done interrupt in logic, as the 1.125 GHz grade's now does. Its chain definitions and loop report
 come from ``make scan-shift GRADE=1200`` and ``make loop-report GRADE=1200``. The files keep the names below, because
 both grades have the same cell names, outline and pins. ``MANIFEST`` names the speed grade, and the target fails when a
 functional SDC file handed off does not give ``clk`` the grade's period, 888.8 ps at 1.125 GHz or 833.3 ps at 1.2 GHz.
@@ -370,8 +387,8 @@ functional SDC file handed off does not give ``clk`` the grade's period, 888.8 p
      - The worst feedback path of every accumulator at SS, made on the same layout.
      - 
 
-Each view is rebuilt from committed files: ``make signoff`` builds and signs off both levels and the ECO revision, and
-``make handoff`` then writes the views. With ``HANDOFF_SCAN_SHIFT=1`` the target also shifts the chains again in the same run before it copies
+Each view is rebuilt from committed files: ``make signoff`` builds and signs off both levels of both grades, and
+``make handoff`` then writes the views of one grade. With ``HANDOFF_SCAN_SHIFT=1`` the target also shifts the chains again in the same run before it copies
 their definitions.
 
 Checks of the views

@@ -21,6 +21,10 @@ every register read the same in both. The grade is a property of the chip's cloc
 chip's own identification and clock settings, as it takes the lane's rate. Running the 1.125 GHz grade above 1.125 GHz
 is outside its sign-off.
 
+Release 1.5, a power recovery of both grades, changes neither: in both grades the top is the ECO revision, and every port,
+register, reset and cycle count in this chapter is unchanged, so firmware and the chip's wiring take it as they took
+release 1.4. Only the block's power and its drop on the supplies differ (Integration chapter, section Power).
+
 Ports
 -----
 

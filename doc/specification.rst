@@ -161,13 +161,21 @@ tile boundary runs from a top register to a tile register, or back, with no logi
        accumulator's value from before this edge, which is the closed window's sum.
 
 Each accumulator holds its binary sum in every cycle and restarts in the same cycle as the window boundary, as
-``acc = restart ? term : acc + term``. The term is registered one stage earlier, so the loop is a 40-bit adder and a
-2-to-1 select between two registers. Every slice has its own registered copies of valid, restart and close next to its
+``acc = restart ? term : acc + term``. The term is registered one stage earlier, so the loops are the lower bits' adder
+with a 2-to-1 select, the upper bits' incrementer, and the lower bits' carry into the upper bits' gate. Every slice has its own registered copies of valid, restart and close next to its
 accumulators. Synthesis would join a tile's eight equal copies into one net of about 1,750 loads at L = 3, so they carry
 a keep attribute and synthesis is told to keep equal registers.
 
-Each slice has two clock gates. One gates the accumulators with the slice's valid copy and the other gates the snapshots
-with its close copy. The term registers run on the ungated clock. The test enable of every gate is ``scan_en``.
+Each accumulator is clocked in two parts. Its lower bits, two more than its term's width (10, 11, 12 and 18 for S0, S1,
+S2 and the lag sums), are clocked on every valid beat. Its upper 22 bits have a clock gate of their own, which opens on
+a valid beat that restarts the sum or whose carry out of the lower bits differs from the term's sign. Without a restart
+the upper bits then step by one towards the sign, so the carry feeds only the gate's enable, and the registers hold the
+binary sum in every cycle. The term registers are loaded only for a valid beat, by a gate that opens with the valid at
+the slice's input, and hold their value while the accumulators do not read it. Each slice therefore has nine clock
+gates: the terms', the lower accumulator bits' (the slice's valid copy), the snapshots' (its close copy) and one for
+the upper bits of each of its 3 + L sums. The test enable of every gate is ``scan_en``. Release 1.4's tile had only the
+lower bits' and the snapshots' gates: its terms ran on the ungated clock and its whole accumulators on the valid copy
+(section Power).
 
 A tile holds these flip-flops:
 
@@ -654,6 +662,138 @@ The flow's own timing of the routed top takes the macros' clock to output 80 ps 
 worst setup path of the top runs from the AXI phase flop into the register block, because every crossing carries the
 40 ps of clock pin skew. In release 1.1 the paths from the macro outputs keep +466.5 ps at global route with that margin (run 027).
 
+Power
+-----
+
+The block's power is judged on two workloads of the testbench, each simulated on the final netlist with its extracted
+parasitics at TT and windowed from its first beat to its last, so that set-up, sum checks and idle tails are left out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 34 34
+
+   * - Workload
+     - Run
+     - Rate in its window
+     - What it sets
+   * - Peak
+     - ``workload``
+     - 6,145 beats in 6,145 cycles, 1000 per 1000
+     - sign-off ``power``, and through it the static drop
+   * - Typical
+     - ``gaps``
+     - 3,073 beats in 8,557 cycles (the tile 3,075 in 8,556), 359 per 1000, the ADC's average
+     - the lane's share of the retimer's budget
+
+The windows stand in ``signoff/windows/``, one file for each configuration and workload, which sign-off includes as
+its ``[power]`` window. ``scripts/power_windows.py`` writes them from a simulation of the bench with a second top
+(``scripts/beat_window.sv``) that times the first and last beat at the block's pins and at tile 0's, and
+``make power-windows`` fails when a committed window differs from a fresh one. A window starts half a cycle before its
+first beat's edge and ends half a cycle after its last, so it holds exactly the cycles of its beats. The peak window is
+the configuration's default; ``-D workload=gaps`` gives the typical one.
+
+The figure that the targets judge is the logic power: the top's own cells and the eight tiles, each tile at its own
+run of the same workload, without the seven macro instances. Sign-off counts each macro as the kit's stand-in model,
+which charges every clock edge whatever the chip enable does, plus the allowance of the limits (section Power and IR
+drop). Neither is a real memory's power, so a change to the macros' clocking would earn nothing here.
+``scripts/power_census.py`` splits a sign-off run's per-instance power by unit and by group. Registers and clock gates
+go to their unit by name, other cells by the registers that their output reaches first, and a clock buffer whose sinks
+lie in several units to the clock tree. Each register's power is split into its clock pin's and its data's by a second
+power analysis with its data pins held still. ``scripts/logic_power.py`` adds the parts, and
+``scripts/power_targets.py`` judges them against release 1.4's, which ``runs/power/`` keeps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Target, in each grade
+     - Required
+     - Release 1.4, 1.125 / 1.2 GHz (run 036)
+   * - Logic power, peak window
+     - at least 6% below release 1.4's
+     - 119.09 / 128.38 mW
+   * - Logic power, typical window
+     - at least 10% below release 1.4's
+     - 57.60 / 61.88 mW
+   * - Top's static drop on either rail, peak window
+     - at most 1.9% (limit 2%)
+     - VSS 1.874 / 2.004%, VDD 1.182 / 1.272%
+   * - Leakage of the logic, per level
+     - no higher than release 1.4's
+     - tile 25.5 / 28.7 uW, top's own cells 52.6 / 45.2 uW
+
+Every other target still holds in both grades: setup at SS and hold at FF with 5% OCV and 27 and 8 ps of uncertainty,
+the port budgets, SLVT at most 35% per level, six balanced chains per tile and eight in the top, 1000 beats per 1000
+cycles, bit-exact sums and codes, the outline, the pins and the channels.
+
+Census. On the peak window a tile draws 11.82 mW at 1.125 GHz, of which the accumulators take 6.70 mW and the term
+registers 3.79 mW, each with its share of the logic that feeds it; the top's own cells draw 24.52 mW, led by the spine
+and drain (10.2 mW) and the feeder (7.6 mW). At 1.2 GHz, register clock pins and the clock tree take 47% of the logic
+power and combinational logic 39%. The accumulator gates run in every cycle at full rate and in 36% of cycles on the
+typical window; the term registers and the tile's input stage run in every cycle whatever the valid. At the worst VSS
+node, on ``u_bank1`` 27 um south of the nearest VSS bump row, the seven memories give 81% of the drop and the tiles 12%
+(run 036), so a cut in the tiles hardly moves it. On the 1.2 GHz peak window that node reaches 2.004%, so release 1.4
+misses its 2% drop limit at full-rate traffic. The nodes next worst are on ``u_tile6`` and ``u_tile0`` at 1.93%, most
+of it their own current.
+
+Changes. The census chose these, each for the cause that it names:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Change
+     - Cause
+     - Expected to buy
+   * - Upper accumulator bits on a clock gate of their own (section Statistics tile)
+     - 1,056 upper bits per tile clocked on every valid beat, while they change only on a carry out of the lower bits
+       that differs from the term's sign
+     - most of the accumulators' clock-pin power at peak, about 1.5 mW a tile
+   * - Term registers loaded on valid beats only
+     - 600 term bits per tile clocked in every cycle
+     - their clock-pin power in the 64% of cycles without a beat, about 0.5 mW a tile on the typical window
+   * - Bank row centred on a VSS bump row (section East region and outline)
+     - the worst VSS node on ``u_bank1`` 27 um from its feed
+     - about 0.6 points of VSS drop at the banks, by the placed estimate
+   * - Leakage recovery on global routes (``flow/lib/leakage.tcl``)
+     - the new clock gates and the tile's faster cells, which would raise the tile's leakage by 14%
+     - the tile's leakage back below release 1.4's, for some setup slack
+
+Results (run 037). In both grades every target is met, and the block signs off with the same outline, pins and
+interface:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure, release 1.4 against the revision
+     - 1.125 GHz
+     - 1.2 GHz
+   * - Logic power, peak window
+     - 119.09 to 104.02 mW (−12.7%)
+     - 128.38 to 110.57 mW (−13.9%)
+   * - Logic power, typical window
+     - 57.60 to 49.68 mW (−13.7%)
+     - 61.88 to 52.50 mW (−15.2%)
+   * - One tile, peak and typical window
+     - 11.82 and 5.39 to 9.92 and 4.39 mW
+     - 12.72 and 5.75 to 10.59 and 4.68 mW
+   * - Top's static drop, peak window, VDD and VSS
+     - 1.18 and 1.87% to 1.00 and 1.62%
+     - 1.27 and 2.00% to 1.070 and 1.719%
+   * - Leakage, tile and top's own cells
+     - 25.5 and 52.6 to 20.2 and 14.5 uW
+     - 28.7 and 45.2 to 18.9 and 14.6 uW
+
+The upper accumulator gates run in 0.8% (lag sums) to 1.9% (S0 to S2) of the cycles of the peak window. Leakage
+recovery costs setup slack: the tiles sign off at +16.1 ps (1.125 GHz) and +13.7 ps (1.2 GHz), against +26.4 and
++25.1 ps in release 1.4.
+
+Left as they are: the tile's input stage (0.43 mW a tile at peak, whose gate enable would come from the port within the
+tile's input budget), the top's clock tree (its insertion sets the tiles' boundary timing, section Clocks, resets and
+modes), the feeder and spine stages (already gated, running in 62% of the cycles of the workload run) and the
+pass-through stages, which must follow ``pass_in`` in every cycle (Interface chapter).
+
 Power and IR drop
 -----------------
 
@@ -676,14 +816,16 @@ The block's supply pins are its M9 straps alone, clipped at the die edge (run 01
 
 For the drop analysis each 256x128 macro draws 4 mW and each 256x64 macro 2.5 mW, 23.5 mW in all, on top of its view's
 own power. Of that, 16 mW falls in the capture band of 89 by 88 um, which is the densest part of the block. The power of
-the logic comes from the sustained workload simulation on the final netlist. Each tile is loaded with the power of its
-own sign-off run under the same workload, because the tiles hold most of the block's cells and their current flows
-through the top's mesh. The top's sign-off cannot pass without that run.
+the logic comes from the workload run on the final netlist, on its peak window (section Power). Each tile is loaded with
+the power of its own sign-off run on the same window, because the tiles hold most of the block's cells and their current
+flows through the top's mesh. The top's sign-off cannot pass without that run.
 
-Under the sustained workload the block draws 128.2 mW (run 027), of which the eight tiles take 63.9 mW (7.99 mW each)
-and the memories 45.6 mW. The worst static drop is 0.88% on VDD and 1.80% on VSS, both at ``u_bank1`` next to the south
-edge, half a bump step from the nearest VSS bump row. The tile drops 0.16% on VDD and 0.12% on VSS from its M6 pins, so
-the two levels add up to at most 1.92%, within the 3% limit (run 027). Release 1.0 drew 129.7 mW (run 021).
+On the peak window the 1.125 GHz block draws 149.6 mW (run 037), of which the eight tiles take 79.4 mW (9.92 mW each)
+and the memories 45.6 mW. The worst static drop is 1.00% on VDD at ``u_tile6`` and 1.62% on VSS at ``u_tile0``. The
+result banks stand across the VSS bump row at y = 50 um; in release 1.4 they stood on the south edge, 27 um from it, and
+``u_bank1`` held the worst VSS node (1.87% on the peak window, 2.00% at 1.2 GHz, run 036). The tile drops 0.17% on VDD
+and 0.15% on VSS from its M6 pins, so the two levels add up to at most 1.77%, within the 3% limit. Figures of release
+1.3 and earlier were taken over the whole workload run: 128.2 mW, and 0.88% and 1.80% (run 027).
 
 Vt mix
 ------
@@ -1263,7 +1405,12 @@ Summary
 ECO revision
 ------------
 
-The block comes in two revisions of one base. The base revision is the RTL, layout and testbench of the repository. The
+From release 1.5 on, the tops of both grades are built from the ECO revision's sources through the normal flow, so the
+capture-done interrupt is logic rather than metal, and the base-RTL top and its metal-only ECO have left the build.
+This section describes that ECO as release 1.3 made it; releases 1.3 and 1.4 rebuild it from their commits. The spare
+cells in both levels and the ECO library (``flow/lib/eco.tcl``) stay for the next metal change.
+
+In releases 1.3 and 1.4 the block came in two revisions of one base. The base revision is the RTL, layout and testbench of the repository. The
 ECO revision adds an interrupt at the end of a capture, as the Interface chapter gives it, and is made from the base's
 routed top by reconnecting spare cells and routing again. No cell is added, moved, removed or resized, the tile is the
 same in both, and the ECO revision's layout differs from the base's in metal alone.
@@ -1336,7 +1483,7 @@ runs ``clk`` at 833.3 ps (0.8333 ns in its limits) and ``axi_clk``, still ``clk`
      - 1.125 GHz grade
      - 1.2 GHz grade
    * - Levels and sign-off configurations
-     - ``adccal_tile``, ``adccal`` (base) and ``adccal_eco`` (ECO revision)
+     - ``adccal_tile``, ``adccal``, each including its own locked limits
      - ``adccal_tile_1200``, ``adccal_1200``, each including its own locked limits
    * - Core and AXI period
      - 888.8 and 1777.6 ps
@@ -1361,12 +1508,10 @@ runs ``clk`` at 833.3 ps (0.8333 ns in its limits) and ``axi_clk``, still ``clk`
        1000 cycles
      - the same
 
-Sources. The grade's tile is the base tile's RTL and is judged by the base testbench. The grade's top is built from the
-ECO revision's sources, the base RTL with ``eco/capture_irq_rtl.patch`` applied to a copy (``build/eco/``), so the
-capture-done interrupt is logic in this grade rather than metal, and the ECO's patched testbench judges it. The grade's
-design files (``build/grade_1200/``) are written by ``scripts/grade_design.py`` from the base tile's and the ECO's, with the
-grade's clocks. The grade needs no RTL change of its own (runs 033 and 034); one would be a patch of its own, applied
-after the ECO's.
+Sources. In both grades the tile is the tile's RTL and is judged by the base testbench, and the top is built from the
+ECO revision's sources, the base RTL with ``eco/capture_irq_rtl.patch`` applied to a copy (``build/eco/``), and judged by
+the ECO's patched testbench. The 1.2 GHz grade's design files (``build/grade_1200/``) are written by
+``scripts/grade_design.py`` from the tile's and the ECO's, with the grade's clocks. Neither grade needs RTL of its own.
 
 Constraints. Both grades read the same constraint files. Each takes its period from ``::grade``, which the grade's
 setup sets for the flow and ``constraints/grade_1200.sdc`` sets ahead of the others for sign-off; with no grade set the
@@ -1375,17 +1520,19 @@ the cycle at its pins. The top keeps 565 ps outside each tile pin in place of 62
 behind its pins. In release 1.3's layouts the top's side of that boundary keeps over 235 ps at 833.3 ps, while the tile's
 side would have failed its own budgets by 26.5 ps with the 620 ps split (run 033).
 
-Flow. The grade's levels have setup, floorplan, clock and repair files of their own (``flow/adccal_tile_1200/`` and
-``flow/adccal_1200/``), and share the library under ``flow/lib/``. Those of the 1.125 GHz grade stay as released, and a
-change to the library leaves their layouts equal, file for file, to release 1.3's (``make layouts-1.3``). The grade's
-tile takes the 1.125 GHz tile's core, 71.226 by 71.280 um, in place of a core sized from its synthesized cells, which
-would have grown to 72.630 by 72.900 um. The top's floorplan follows from the tile's size, so the outline and every pin
-stay where they are; the grade's sign-off holds its ports, pin shapes, pin order and outline to the 1.125 GHz routed
-top in ``[frozen]``. The grade keeps the margins of the 1.125 GHz flow: hold repair aims 10 ps past the hold check on
-functional ends, 5 ps (tile) and 15 ps (top) on chain hops and 20 ps at the macro inputs, the top's hold cells keep
-15 ps of setup at SS, and the trees are bounded at 25 ps (tile) and 30 ps (top) of skew. One step is the grade's own:
-the hold stage sizes up the scan enable tree's inverters as well as its buffers, because a first trial left an
-``INVx1`` driving eleven clock-gate ``SE`` pins at 349 ps against the 320 ps slew limit.
+Flow. The grades share every flow file but the setup: ``flow/adccal_1200/setup.tcl`` and
+``flow/adccal_tile_1200/setup.tcl`` source the 1.125 GHz setup and set the grade and, at the top, the grade's tile. The
+floorplan, clock and repair files of ``flow/adccal/`` and ``flow/adccal_tile/`` serve both grades, with the library under
+``flow/lib/``. The tile's die is release 1.4's, 72.306 by 72.360 um, in both grades, so the top's floorplan, outline and
+pins stay where they are; its core spans the die's width and is as high as its cells need at 60% (section Tile). The
+1.2 GHz grade's sign-off holds its ports, pin shapes, pin order and outline to the 1.125 GHz routed top in ``[frozen]``,
+and ``make layout-digest`` holds both tops' die, row grid and pins to release 1.4's routed 1.125 GHz top
+(``runs/layout_digest_1.4.txt``, cut by ``scripts/layout_digest.py``). Both grades keep the same margins: hold repair
+aims 10 ps past the hold check on functional ends, 5 ps (tile) and 15 ps (top) on chain hops and 20 ps at the macro
+inputs, the top's hold cells keep 15 ps of setup at SS, the trees are bounded at 25 ps (tile) and 30 ps (top) of skew,
+and leakage recovery keeps 25 ps of setup on global routes. The hold stage sizes up the scan enable tree's inverters as
+well as its buffers, because a first 1.2 GHz trial left an ``INVx1`` driving eleven clock-gate ``SE`` pins at 349 ps
+against the 320 ps slew limit (run 034).
 
 Closure. Synthesis, placement and repair aimed at 833.3 ps chose the Vt mix and sizes within the cap, and no useful skew,
 register move or RTL change was needed (run 034). Both levels hold the spare cells of section Spare cells, in the same

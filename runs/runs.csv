@@ -48,3 +48,9 @@ run,date,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2,n
 035,2026-12-21,adccal_eco,sign-off,31.1,0,6.5,3,0,6068,"make signoff from a fresh clone of b15ccdd: ECO SIGNOFF PASS, layout equal to release 1.3's; hand-off of the 1.125 GHz ECO revision"
 035,2026-12-21,adccal_tile_1200,sign-off,25.1,0,3.6,0,0,3281,"make signoff from a fresh clone of b15ccdd: SIGNOFF PASS, layout equal to run 034's; --release PASS"
 035,2026-12-21,adccal_1200,sign-off,13.9,0,9.3,-,0,6062,"make signoff from a fresh clone of b15ccdd: SIGNOFF PASS, layout equal to run 034's; --release PASS; 142 min 3 s, two invariant steps failed on their log filter and passed again at 1d78ed1; hand-off of the 1.2 GHz grade"
+036,2026-12-21,adccal_1200,power census,-,-,-,-,-,-,"release 1.4's routed levels on the peak and typical windows, both grades: logic power 119.09 / 57.60 mW (1.125 GHz) and 128.38 / 61.88 mW (1.2 GHz); 1.2 GHz VSS drop 2.004% on the peak window"
+037,2026-12-21,adccal_tile,sign-off,16.1,0,2.3,0,0,3200,"power recovery: gated terms and split accumulators, leakage recovery; SIGNOFF PASS; 9.92 / 4.39 mW peak / typical"
+037,2026-12-21,adccal,sign-off,27.1,0,6.9,6,0,6093,"power recovery from the ECO revision's sources, banks on the VSS bump row; SIGNOFF PASS; logic power 104.02 / 49.68 mW, VSS drop 1.617%"
+037,2026-12-21,adccal_tile_1200,sign-off,13.7,0,3.5,0,0,3201,"power recovery, 1.2 GHz grade; SIGNOFF PASS; 10.59 / 4.68 mW peak / typical"
+037,2026-12-21,adccal_1200,sign-off,1.8,0,4.2,8,0,6066,"power recovery, 1.2 GHz grade; SIGNOFF PASS; logic power 110.57 / 52.50 mW, VSS drop 1.719%"
+038,2026-12-21,adccal_1200,sign-off,1.8,0,4.2,8,0,6066,"make signoff from a fresh clone of c827c3a: four configurations SIGNOFF PASS, every step passed, 225 min; --release PASS on all four; hand-off of both grades; figures equal run 037's"

@@ -5,16 +5,16 @@ Briarwood-ADCCAL is the background calibration engine of one receive lane of a U
 and trims each slice's offset, gain and sampling skew through a 16-bit trim write port while traffic runs. It is hardened
 in ASAP7 as eight copies of the statistics tile `adccal_tile` and a top `adccal` that holds the feeder, the drain, the
 LMS sequencer, the AXI4-Lite registers, the pass-through bus and all seven SRAM macros. Both levels hold spare cells.
-The block comes in two speed grades in the same outline with the same pins: the 1.125 GHz grade of release 1.3, whose
-top's ECO revision adds an interrupt at the end of a capture in metal alone, and the 1.2 GHz grade of release 1.4, built
-from the ECO revision's sources.
+The block comes in two speed grades in the same outline with the same pins, 1.125 GHz and 1.2 GHz. Release 1.5 is a
+power recovery of both grades with the same function, interface, outline and pins: both grades' tops are built from the
+ECO revision's sources, the tile gates its term registers and the upper bits of its accumulators, the result banks stand
+on a VSS bump row, and leakage is recovered on global routes (section Release 1.5: power recovery).
 
-![Routed top: two rows of four tiles around the spine, capture macros in the north half of the east region and result banks in the south half](doc/images/adccal_routed.png)
+![Routed top: two rows of four tiles around the spine, capture macros in the north half of the east region and result banks across the VSS bump row at y = 50 um](doc/images/adccal_routed.png)
 
-The picture is the routed top of release 1.3's ECO revision, drawn by `flow/lib/picture.tcl` (`make adccal_eco-picture`)
-from the layout of run 032; the routed tile is in `doc/images/adccal_tile_routed.png`. The 1.2 GHz grade's routed top,
-drawn the same way by `make top_1200` from the layout of run 035, is `doc/images/adccal_1200_routed.png`: the same
-floorplan, macros and pins.
+The picture is the routed 1.125 GHz top of release 1.5, drawn by `flow/lib/picture.tcl` (`make top`) from the
+layout of runs 037 and 038; the routed tile is in `doc/images/adccal_tile_routed.png` and the 1.2 GHz top, drawn the same way by
+`make top_1200`, in `doc/images/adccal_1200_routed.png`: the same floorplan, macros and pins.
 
 ## Releases
 
@@ -38,6 +38,54 @@ filter of the invariant steps (`1d78ed1`, below), the 1.125 GHz flat timing and 
 (`3e6033c`), the documents, the run records, the tool table and the layout pictures. The commits after `e383a12` and `0384e35` only name them here; those after `a710dc9` name it and add the CI time of
 `ef4b216`.
 
+## Release 1.5: power recovery
+
+After release 1.4 the block was made to draw less power in both grades, with the same function, interface, outline and
+pins, for the next chip. `make signoff` from a fresh clone of `c827c3a` (run 038, with the 1.2 GHz top's sign-off records
+of `ce39909` pulled in before that top's record check) rebuilt both grades from the RTL and
+gave **SIGNOFF PASS** for `adccal_tile`, `adccal`, `adccal_tile_1200` and `adccal_1200`, with `signoff/pending` empty,
+and every one of its steps passed: the project's scripts on both grades, both power windows, the power targets, the
+tile's proof and test, and the layout digest. `signoff run --release` passes on all four, and either grade is handed
+off with its views checked (run 038). Every figure that sign-off records equals run 037's, where the revision was first
+signed off.
+
+Power is now taken on two windows of the testbench's runs, each from the first beat to the last (Specification,
+section Power): the peak window of the `workload` run (1000 beats per 1000 cycles) and the typical window of the `gaps`
+run (359 per 1000). The targets judge the logic power, the top's own cells and eight tiles without the macros, whose
+power is the kit's stand-in model and an allowance. Release 1.4 was measured the same way first (run 036).
+
+| Figure | 1.125 GHz, release 1.4 | 1.125 GHz, release 1.5 | 1.2 GHz, release 1.4 | 1.2 GHz, release 1.5 | Target |
+|---|---|---|---|---|---|
+| Logic power, peak window | 119.09 mW | 104.02 mW (−12.7%) | 128.38 mW | 110.57 mW (−13.9%) | at least 6% below |
+| Logic power, typical window | 57.60 mW | 49.68 mW (−13.7%) | 61.88 mW | 52.50 mW (−15.2%) | at least 10% below |
+| One tile, peak / typical | 11.82 / 5.39 mW | 9.92 / 4.39 mW | 12.72 / 5.75 mW | 10.59 / 4.68 mW | |
+| Top's own cells, peak / typical | 24.52 / 14.46 mW | 24.65 / 14.59 mW | 26.65 / 15.86 mW | 25.86 / 15.03 mW | |
+| Block power with the macros, peak | 164.70 mW | 149.63 mW | 176.96 mW | 159.15 mW | |
+| Top's static drop, peak window, VDD / VSS | 1.182 / 1.874% | 1.003 / 1.617% | 1.272 / **2.004%** | 1.070 / 1.719% | at most 1.9% |
+| Leakage, tile / top's own cells | 25.5 / 52.6 uW | 20.2 / 14.5 uW | 28.7 / 45.2 uW | 18.9 / 14.6 uW | no higher |
+| Setup at SS: tile, top, flat | +26.4, +31.1, +22.5 ps | +16.1, +27.1, +11.1 ps | +25.1, +13.9, +16.5 ps | +13.7, +1.8, +1.4 ps | no negative slack |
+| Hold at FF: tile, top, flat | +3.9, +6.5, +4.4 ps | +2.3, +6.9, +2.8 ps | +3.6, +9.3, +3.8 ps | +3.5, +4.2, +4.4 ps | no negative slack |
+| SLVT share, tile / top | 10.3 / 6.1% | 7.0 / 0.3% | 10.5 / 5.5% | 6.9 / 0.4% | at most 35% |
+
+Release 1.5 draws 95.29 mW at 1.125 GHz and 101.07 mW at 1.2 GHz on the typical window with the macros' assumed power,
+which the stand-in model gives alike on both windows (run 038). Run 037 sets both releases side by side by unit, group,
+cells, area, hold cells, clock tree and loop report, and gives what each change bought. Release 1.4's figures on the
+windows are run 036's; its slack and SLVT figures are those of its sign-off (runs 032, 034).
+
+**Release 1.4 misses its 2% drop limit at full-rate traffic in the 1.2 GHz grade: its top drops 2.004% on VSS on the
+peak window (run 036).** Its sign-off figure of 1.92%, and every earlier release's power and drop figure in this file,
+were taken at the average of the whole `workload` run, which includes its set-up, sum checks and idle tail; release
+1.4's block drew 137.42 mW that way at 1.2 GHz against 176.96 mW on the peak window.
+
+What changed, each for a cause that the census named (run 036): the tile's upper accumulator bits have a clock gate of
+their own that opens only on a restart or a carry that differs from the term's sign, and its term registers load only
+on valid beats (proved equal to release 1.4's tile register by register, `make tile-power-proof`, and tested alone with
+full-scale terms, carries on a window's last beat and a window of 2^24 beats, `make tile-sums`); both tops are built from
+the ECO revision's sources; the result banks are centred on the VSS bump row at y = 50 um; and leakage is recovered on
+global routes by moving cells to slower Vt where 25 ps of setup remain. The tile keeps release 1.4's die and pins, with a
+core that starts at 60%. Both tops give release 1.4's digest of die, row grid and pins (`make layout-digest`), and the
+1.2 GHz top keeps the 1.125 GHz top's ports, pins, pin order and outline in sign-off's `[frozen]`.
+
 ## Release 1.4
 
 Release 1.4 adds the 1.2 GHz grade: the same function at 833.3 ps, in the same outline with the same pins at the same
@@ -60,7 +108,7 @@ fixed in the grade's own files: the tile takes the 1.125 GHz tile's core rather 
 stage sizes the scan enable tree's inverters too, and the top keeps 565 ps outside each tile pin (the tile keeps the
 same 268 ps behind its pins). One set of constraints serves both grades and takes the period from the grade.
 
-## Speed grades
+## Speed grades in release 1.4
 
 Setup at SS and hold at FF with 5% OCV and 27 / 8 ps of uncertainty; power at TT on the sustained workload. The 1.125 GHz
 figures are release 1.3's (run 032), whose layouts release 1.4 rebuilds unchanged; the 1.2 GHz figures are run 034's,
@@ -134,7 +182,10 @@ cost is in run 030: 27.7 um2 in each tile and 30.8 um2 at the top, and about 25 
 difference comes from the placement that builds around them: the tile gained 25 hold cells, the top lost 20, and the
 top's worst setup fell by 13.1 ps to a bank write path.
 
-## ECO revision
+## ECO revision of release 1.3
+
+This is the metal change of release 1.3, which releases 1.3 and 1.4 rebuild from their commits. Since the power
+recovery both grades' tops are built from its sources through the normal flow, and the metal stage has left the build.
 
 The ECO revision adds `CTRL[2]` (`CAPTURE_IRQ_EN`), and `irq` becomes (`STATUS.WINDOW_DONE` and `CTRL.IRQ_EN`) or
 (`STATUS.CAPTURE_DONE` and `CTRL.CAPTURE_IRQ_EN`), registered in the `axi_clk` domain as before. In the base `CTRL[2]`
@@ -172,33 +223,50 @@ falls one AXI edge late fails it (`make late-irq-fault REVISION=eco`).
 
 ## Closed and open
 
-Closed in 1.4: the census of release 1.3 at 833.3 ps by path class (run 033); the 1.2 GHz grade's two levels with
-their own setup, floorplan, clock and repair files, one set of constraints whose period follows the grade, spare cells
-counted by the layout check, and the drop estimate on its first placed top (run 034); the grade's sign-off with an
-empty pending list, `[frozen]` against the 1.125 GHz routed top, and the project's scripts on it (runs 034 and
-run 035); the 1.125 GHz layouts rebuilt equal to release 1.3's; the hand-off of either grade; CI's early sign-off of
-the grade's levels and its drop-in check; S1 to S5 in the review table. Closed in 1.3: spare cells in both levels, the
-ECO revision with its own configuration, `[frozen]` table and goals, and its hand-off (runs 030 to 032).
+Closed in 1.5 (runs 036 to 038): release 1.4 measured on the peak and typical windows, by unit, group and gated clock,
+with its worst drop split by unit; the tile's gated terms and split accumulators, proved equal to release 1.4's tile
+and tested alone; both tops from the ECO revision's sources with one set of flow files for both grades; the bank row on
+the VSS bump row; leakage recovery; all four configurations signed off from a fresh clone with the logic power, drop
+and leakage targets met in both grades (`make power-targets`); the release bars of all four; the hand-off of either
+grade with its scan chains shifted on the delivered netlists; P1 to P7 in the review table. Closed in 1.4: the 1.2 GHz
+grade in the same outline with the same pins (runs 033 to 035). Closed in 1.3: spare cells in both levels and the ECO
+revision with its hand-off (runs 030 to 032).
 
 Open:
 
-- Two mutants of the top survive the sign-off check in both revisions and in the 1.2 GHz grade: `u_capture3.read_pending`
-  and `u_regs.capture_wait` stuck at 1. The equivalence proofs from reset ended undecided (`make mutant-proofs`, run
-  028), so neither is settled. The invariant on which each rests is proved from reset by an open tool (`make
-  invariants`, on both revisions). No port of the top differs under either, so no test through the ports can catch
-  them, and the sign-off's design check refuses a bench that reaches inside the design.
-- The 1.2 GHz grade's top drops 1.92% on VSS against its 2%. The drop follows the block's power, and reaches 2% at
-  about 143 mW by the placed estimate, so a later change that adds about 6 mW uses up the headroom.
+- Release 1.4 misses its 2% drop limit at full-rate traffic at 1.2 GHz (2.004% on VSS, run 036); a chip that keeps
+  release 1.4 keeps that.
+- Two mutants of the top survive the sign-off check: `u_capture3.read_pending` and `u_regs.capture_wait` stuck at 1.
+  The equivalence proofs from reset ended undecided (`make mutant-proofs`, run 028), so neither is settled. The
+  invariant on which each rests is proved from reset by an open tool (`make invariants`). No port of the top differs
+  under either, so no test through the ports can catch them, and the sign-off's design check refuses a bench that
+  reaches inside the design.
+- Leakage recovery spends setup slack: the tiles sign off at +16.1 and +13.7 ps against +26.4 and +25.1 ps in release
+  1.4, and flat setup at 1.125 GHz fell from +22.5 to +11.1 ps (runs 037, 038).
+- The 1.2 GHz grade keeps little setup slack: +1.8 ps at the top's sign-off and +1.4 ps flat at SS, on the
+  pass-through inputs, against +13.9 and +16.5 ps in release 1.4. The top's leakage recovery took those paths down to
+  its 25 ps margin on global routes, which the routed wires then used up (run 037). A larger margin at the top, where
+  little leakage is left to win, was not tried.
+- The 1.125 GHz tile takes 736 hold cells against 139 in release 1.4 and 166 in the 1.2 GHz tile, 545 of them from
+  the hold stage's second pass; the cause was not traced (run 037). They are in the power figures.
+- The drop estimate of the placed tops (`make ir-estimate`) was run after sign-off, on the placed databases, and not
+  before the clock tree was built, as the plan asked. The 1.125 GHz top is its own calibration, so its estimate equals
+  sign-off by construction; the 1.2 GHz top's gives 1.72% on VSS, as sign-off does, but puts the worst node on
+  `u_bank1` where sign-off puts it on `u_tile0` (run 038).
+- A top's sign-off run made without its tile's sign-off run counts each tile at 0 mW in `power`, which then passes;
+  only `levels` fails (74.44 mW against 159.15 mW at 1.2 GHz, run 038). The logic power takes each tile from the tile's
+  own run of the same window, so it does not rest on what the top's run gives its tiles.
 - The block cannot tell firmware its grade: `ID` and every register read the same in both grades (Interface chapter).
-- Every observation input of the top takes two hold cells where one leaves it 0.5 ps short of the 10 ps margin. Ends fed
-  from input ports lost at most 5 ps to sign-off in release 1.0, so a smaller margin there, or a lead of a few ps at
-  those registers, would take about 640 cells off in each grade. Neither was run (run 026).
-- The base revision's bench, which is locked, still judges `irq` one AXI edge late after a later core reset first
-  sampled at an even edge. The ECO's bench, which also judges the 1.2 GHz grade, judges it exactly. The bench's
-  `CAL_EN` predictor is up to three cycles stricter than the interface allows, and the RTL meets it (run 028). The
-  bench's `capture` run reports no sum checked ("sums checked 0") in both revisions; it was left as it is.
-- DRC runs on a sample of 10 um windows; release 1.0's runs covered 60 of the tile's 64 windows and 268 of the top's 810
-  (run 023). Release 1.4 was checked on the draws of its own sign-off and release runs (run 035).
+- Every observation input of the top takes two hold cells where one leaves it 0.5 ps short of the 10 ps margin; a
+  smaller margin there would take about 640 cells off in each grade. Not run (run 026).
+- The base testbench, which judges the tile and is locked, still judges `irq` one AXI edge late after a later core reset
+  first sampled at an even edge; the ECO's bench, which judges both tops, judges it exactly. The bench's `CAL_EN`
+  predictor is up to three cycles stricter than the interface allows, and the RTL meets it (run 028). The bench's
+  `capture` run reports no sum checked ("sums checked 0"); it was left as it is.
+- Sign-off's `rtl` check rests 288 of the tile's 12,898 compare points, the lag-sum terms behind the multipliers, on
+  20,000 random cycles rather than a proof, as in release 1.4. The tile's own proof covers the gated registers.
+- DRC runs on a sample of 10 um windows: each sign-off and release run of release 1.5 covered 36 of a tile's 64
+  windows and 162 of a top's 810 (run 038); release 1.0's runs covered 60 and 268 (run 023).
 - The Liberty view of the top is pessimistic by the clock reconvergence credit on the AXI outputs (up to 43.6 ps at SS
   and 27.9 ps at FF in release 1.3, run 032), and leaves out the mode `shift` and the crossings inside the block
   (Integration chapter). The delivered SDC is compared with its source at SS only. The reset ports are compared for
@@ -208,8 +276,8 @@ Open:
 - Figures that rest on the SRAM views, which have typical timing and assumed power only, are estimates; the 1.2 GHz
   grade's macro power is the 1.125 GHz allowance scaled by the clock. The bumps are modelled as single points on the M9
   straps.
-- The top's global route leaves a few gcell edges of the spine one track over the router's reserve; detailed routing
-  ends with no marker.
+- The top's global route leaves a few gcell edges one track over the router's reserve, 6 at 1.125 GHz and 8 at
+  1.2 GHz (run 038); detailed routing ends with no marker.
 
 ## Building and testing
 
@@ -217,61 +285,56 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutant checks on both levels, the lock, design and
-bench checks on the ECO revision's patched copy, the power-up runs from random starts and the bench's own checks on their
-faults, the proofs of the two mutant invariants with their faults, the tile's flow through placement with its placement
-gate (unconstrained endpoints, names that match nothing, illegal macros, unconnected supplies), the equivalence proof of
-the placed tile, the early sign-off of both levels, the layout check of the placed tile, and the top's floorplan and
-placement with its layout check, a damaged copy that must fail it, and at each level a copy without one spare cluster
-that must fail it. For the 1.2 GHz grade it adds the early sign-off of the placed tile and of the top's netlist, the
-top's placement, and the drop-in check: sign-off's `frozen` check of the placed grade against the placed 1.125 GHz top
-(ports, pin shapes, pin order, outline), and a copy with one pin moved that must fail it. From a fresh clone of
-`f1cbb90` with an empty HOME its twenty steps passed in 24 min 8 s, while a sign-off of the 1.2 GHz tile and then a
-`make signoff` shared the machine; the grade's four steps took 7 min 34 s of that. The sixteen steps of release 1.3 took 18 min 53 s then. Nothing was moved to `make signoff` for the grade. From a fresh clone of
-`ef4b216` on an otherwise idle machine, with an empty HOME and no other environment, the twenty steps passed in 21 min 1 s,
-the grade's four in 7 min 27 s.
+It runs the sign-off command's lock, design, bench, coverage and mutant checks on the tile and on the top (the ECO
+revision's patched copy, which both grades share), the power-up runs from random starts and the bench's own checks on
+their faults, the proofs of the two mutant invariants with their faults, the tile's flow through placement with its
+placement gate (unconstrained endpoints, names that match nothing, illegal macros, unconnected supplies), the
+equivalence proof of the placed tile, the early sign-off of both levels of both grades, the layout checks of the placed
+tile and top with their faults, the drop-in check (sign-off's `frozen` check of the placed 1.2 GHz top against the placed
+1.125 GHz top, and a copy with one pin moved that must fail it), the layout digest of both placed tops against release
+1.4's with its fault, and the tile's proof against release 1.4's tile and its own test of the sums. Release 1.4's CI,
+twenty steps, took 21 min 1 s from a fresh clone of `ef4b216` on an idle machine; the steps now are twenty-one and have
+not been timed together.
 
 The release flow is
 
-    make signoff     # every level, the ECO and the 1.2 GHz grade to GDS, the five whole sign-off runs and the project's scripts on each
-    make handoff     # the hand-off views of the 1.125 GHz ECO revision into build/handoff, from the signed-off layouts
+    make signoff     # both grades' levels to GDS, the four whole sign-off runs, the typical-window runs and the project's scripts
+    make handoff     # the hand-off views of the 1.125 GHz grade into build/handoff, from the signed-off layouts
     make view-check  # the views against the routed levels
 
 `make signoff` ends with a summary in `build/signoff_all/summary.txt` and fails when any step fails, times out or prints
-no verdict. It also compares the 1.125 GHz GDS and final DEF with release 1.3's (`make layouts-1.3`). At release 1.4
-every step passes (run 035). `HANDOFF_REVISION=base` hands off the 1.125 GHz base revision instead, and
-`HANDOFF_GRADE=1200` the 1.2 GHz grade into `build/handoff_1200`; `make view-check HANDOFF_GRADE=1200` checks its views.
-Other targets:
+no verdict; from a fresh clone it took 225 min, beside the release runs and the hand-off (run 038). `HANDOFF_GRADE=1200` hands off the 1.2 GHz
+grade into `build/handoff_1200`; `make view-check HANDOFF_GRADE=1200` checks its views. Other targets:
 
 | Target | What it does |
 |---|---|
-| `make tile`, `make top` | a level from synthesis to GDS, its pictures and layout check (the tile also writes its views for the top) |
-| `make adccal_tile-signoff`, `make adccal-signoff` | the whole sign-off run of a level |
-| `make adccal_eco`, `make adccal_eco-signoff` | the ECO revision from the base's routed top (with its patched copy under `build/eco` and its RTL synthesized again), and its whole sign-off run |
-| `REVISION=eco` | the project's scripts below on the ECO revision, with their reports under `runs/eco` |
-| `make tile_1200`, `make top_1200`, `make adccal_tile_1200-signoff`, `make adccal_1200-signoff` | the 1.2 GHz grade's levels to GDS, and their whole sign-off runs |
+| `make tile`, `make top`, `make tile_1200`, `make top_1200` | a level from synthesis to GDS, its pictures and layout check (the tiles also write their views for the tops) |
+| `make adccal_tile-signoff`, `make adccal-signoff`, `make adccal_tile_1200-signoff`, `make adccal_1200-signoff` | the whole sign-off run of a level, on the peak power window |
 | `GRADE=1200` | the project's scripts below on the 1.2 GHz grade, with their reports under `runs/grade_1200` |
-| `make grade-census REVISION=eco`, `make ir-estimate ir_level=adccal_1200` | release 1.3's layouts by path class at 833.3 ps, and the static drop of a placed top scaled by the 1.125 GHz sign-off |
-| `make layouts-1.3`, `make drop-in`, `make drop-in-fault` | the 1.125 GHz layouts against release 1.3's hashes, and the placed grade's pins and outline against the placed 1.125 GHz top, with a moved pin that must fail |
-| `make eco-timing`, `make revision-check`, `make late-irq-fault REVISION=eco` | the new flop's skew and slack, the ECO's bench on both revisions' final netlists, and a late `irq` clear that must fail |
+| `make power-windows`, `make power-windows-fault` | the power windows written again from both benches, against `signoff/windows/`, and a moved bound that must be found |
+| `make power-typical`, `make power-census-all` | the four typical-window power runs, and the census by unit and group of every window run |
+| `make power-targets`, `make power-targets-fault` | logic power, drop and leakage of both grades against release 1.4's records in `runs/power/`, and a copy of those records that must fail |
+| `make power-census CENSUS_OUT=DIR`, `make drop-split DROP_OUT=DIR` | one run's census, and the split of a top's worst drop by unit, with their faults |
+| `make tile-power-proof`, `make tile-power-proof-faults`, `make tile-power-reference` | the tile against release 1.4's tile, register by register, the registered-carry and late-term copies that must fail it, and the committed copy of release 1.4's tile against its commit |
+| `make tile-sums`, `make tile-sums-fault` | the tile's own test of its sums, and the registered-carry copy that must fail it |
+| `make layout-digest`, `make layout-digest-fault`, `make drop-in`, `make drop-in-fault` | both tops' die, row grid and pins against release 1.4's digest, and the placed 1.2 GHz top's pins and outline against the placed 1.125 GHz top, each with a moved pin that must fail |
+| `make ir-estimate ir_level=adccal_1200` | the static drop of a placed top, scaled by a sign-off run |
+| `make late-irq-fault` | a late `irq` clear that the ECO's bench must catch |
 | `make LEVEL-check-spare-fault` | the layout check of a placed level without spare cluster c4, which must fail |
-| `make flat-timing`, `make loop-report` | flat timing across the levels at SS and FF, and the accumulator loop report |
+| `make flat-timing`, `make loop-report` | flat timing across the levels at SS and FF, and the accumulator loop report with the upper bits' gate enables |
 | `make vt-final`, `make clock-report` | SLVT share and clock insertion and skew of the routed levels |
 | `make scan-shift`, `make reset-sim` | scan shift through every chain from the chain definitions, and the four-state reset simulation |
 | `make LEVEL-check`, `make LEVEL-check-routed` | the layout check of a placed or routed level |
 | `make bench-NAME`, `make close-fault` | one bench run on the RTL, and the close run against a feeder that closes late |
 | `make power-up-starts`, `make late-trim-fault` | the bench from six random starts, and a late clear of `trim_strobe` that must fail at edge 6 |
-| `make reset-probe` | the core reset path through the first edges of a sign-off run's gate-level simulation (`probe_gatesim`, `probe_start`, `probe_root`, `probe_tb`) |
 | `make invariants`, `make invariants-fault` | the invariants behind the top's two surviving mutants, proved from reset, and their faults |
 | `make mutant-proofs`, `make mutant-proofs-fault` | equivalence proofs of the two surviving mutants from reset (both undecided), and wrong candidates that must differ |
 | `make adccal_tile-early`, `make adccal-early` | early sign-off of a placed level |
 | `make adccal_tile-equiv` | equivalence proof of the placed tile |
-| `make hold-census`, `make power-split` | hold-repair cells by the paths they pad, and each level's power by group, from the sign-off runs |
-| `make tile-budgets`, `make hold-correlation`, `make hold-cells` | the tile's least port delays from the routed top, the hold stage's estimate against sign-off of a release build, and the kit's buffers from its Liberty |
-| `make handoff-faults`, `make view-check-faults`, `make scan-shift-faults`, `make hold-census-fault`, `make power-split-fault`, `make hold-cells-fault` | each own check on its bad inputs, which must fail |
+| `make handoff-faults`, `make view-check-faults`, `make scan-shift-faults` | each own check on its bad inputs, which must fail |
+| `make hold-census`, `make power-split`, `make tile-budgets`, `make hold-correlation`, `make hold-cells`, `make grade-census` | the analyses of earlier runs (025, 026, 033): hold cells by the paths they pad, power by group on the whole run, the tile's port delays from the routed top, the hold stage against sign-off, the kit's buffers, and a routed top by path class at 833.3 ps |
 
-Every stage saves a database under `build/LEVEL/` (the ECO revision under `build/adccal_eco/`, the 1.2 GHz grade under
-`build/adccal_tile_1200/` and `build/adccal_1200/`) and reruns only when the content of its inputs changes. The hand-off
+Every stage saves a database under `build/LEVEL/` and reruns only when the content of its inputs changes. The hand-off
 views, what they hold and what they leave out are described in the Integration chapter (Hand-off views).
 
 ## Tools
@@ -288,11 +351,11 @@ OpenROAD-flow-scripts supplies the kit.
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `model/` | reference model and the simulation models of the SRAM macros |
-| `tb/`, `tests/cases/` | top-level testbench and the bad inputs of the project's own checks |
+| `tb/`, `tests/cases/`, `tests/release_1.4/` | top-level testbench, the bad inputs of the project's own checks, and release 1.4's tile RTL for the tile's proof |
 | `eco/` | the ECO revision's RTL and testbench changes, as patches that `make` applies to a copy |
 | `constraints/` | SDC by level and mode |
 | `flow/`, `scripts/` | layout flow, hand-off views and the project's own checks |
 | `tools/` | tool-specific make include, synthesis script and hooks |
 | `signoff/` | sign-off configurations and the locked limits |
 | `doc/` | specification, interface, integration notes and review table |
-| `runs/` | run table and records |
+| `runs/` | run table and records; `runs/power/` holds release 1.4's power on the windows |
