@@ -68,8 +68,8 @@ rtl_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(
 # file is written only then, so its date moves only then.
 define stamp
 	@mkdir -p $(@D)
-	@{ echo '$(strip $(2))'; sha256sum $(1); } > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "changed: $@"; fi
+	@{ echo '$(strip $(2))'; sha256sum $(1); } > $@.new.$$$$$$$$ && \
+	if cmp -s $@.new.$$$$$$$$ $@; then rm -f $@.new.$$$$$$$$; else mv -f $@.new.$$$$$$$$ $@ && echo "changed: $@"; fi
 endef
 
 common_scripts := flow/lib/kit.tcl flow/lib/query.tcl flow/lib/open.tcl

@@ -3,9 +3,15 @@ include tools/equiv.mk
 # the bench, its mutants and, from the RTL freeze on, coverage
 CI_FUNCTION_CHECKS := lock,design,bench,mutants,coverage
 
-CI_STEPS := top_function tile_function bench_faults invariants tile_place tile_equiv tile_early top_early tile_check \
-	tile_spare_fault top_floorplan top_place top_check top_check_fault top_spare_fault tile_1200_early top_1200_early \
-	top_1200_place drop_in layout_digest tile_power
+# Two lanes run side by side, each step after step: the function checks, on the simulator and
+# the proof tools, and the layout checks, on the flow. They share only the ECO revision's
+# sources, which are made first. The function lane's sign-off runs take 6 cores and the flow
+# its pinned 8, so the machine's 15 are not oversubscribed.
+CI_FUNCTION_STEPS := top_function tile_function bench_faults invariants tile_power
+CI_LAYOUT_STEPS := tile_place tile_equiv tile_early top_early tile_check tile_spare_fault top_floorplan top_place \
+	top_check top_check_fault top_spare_fault tile_1200_early top_1200_early top_1200_place drop_in layout_digest
+CI_STEPS := $(CI_FUNCTION_STEPS) $(CI_LAYOUT_STEPS)
+CI_FUNCTION_CORES := 6
 
 # sign-off run: $(call ci_signoff,CONFIG,OPTIONS,OUT)
 # Under --only and --early the best verdict is partial, so a last line without it fails the step.
@@ -16,9 +22,9 @@ ci_signoff = mkdir -p build/ci && signoff run $(1) $(2) --out $(3) 2>&1 | tee $(
 
 # function of both levels, the top's on the ECO revision's patched copy, which both grades share
 ci-top_function: eco-source
-	$(call ci_signoff,signoff/adccal.toml,--only $(CI_FUNCTION_CHECKS),build/ci/top_function)
+	$(call ci_signoff,signoff/adccal.toml,--only $(CI_FUNCTION_CHECKS) -j $(CI_FUNCTION_CORES),build/ci/top_function)
 ci-tile_function:
-	$(call ci_signoff,signoff/adccal_tile.toml,--only $(CI_FUNCTION_CHECKS),build/ci/tile_function)
+	$(call ci_signoff,signoff/adccal_tile.toml,--only $(CI_FUNCTION_CHECKS) -j $(CI_FUNCTION_CORES),build/ci/tile_function)
 
 # the tile's gated accumulators against release 1.4's tile, and its own test of the sums
 ci-tile_power: tile-power-proof tile-sums
@@ -118,18 +124,35 @@ $(1)-check-spare-fault: build/$(1)/3_place.odb scripts/check_layout.tcl tests/ca
 endef
 $(foreach level,adccal_tile adccal,$(eval $(call spare_fault_rule,$(level))))
 
-ci:
-	@mkdir -p build/ci; : > build/ci/steps.txt; \
-	passed=0; failed=0; left="$(CI_STEPS)"; \
-	for step in $(CI_STEPS); do \
-		left=$${left#*$$step}; start=$$(date +%s); \
+# one lane: $(call ci_lane,NAME,STEPS), its steps in build/ci/NAME.txt and its count of
+# failed steps in build/ci/NAME.failed; a lane stops at its first failed step
+ci_lane = passed=0; failed=0; left="$(2)"; : > build/ci/$(1).txt; \
+	for step in $(2); do \
+		left=$${left\#*$$step}; start=$$(date +%s); \
 		if $(MAKE) --no-print-directory ci-$$step; then result=passed; passed=$$((passed + 1)); \
 		else result=failed; failed=$$((failed + 1)); fi; \
-		echo "ci: $$step $$result in $$(( $$(date +%s) - start )) s" | tee -a build/ci/steps.txt; \
+		echo "ci: $$step $$result in $$(( $$(date +%s) - start )) s" | tee -a build/ci/$(1).txt; \
 		if [ $$result = failed ]; then \
-			[ -z "$${left// }" ] || echo "ci: not run:$$left" | tee -a build/ci/steps.txt; \
+			[ -z "$${left// }" ] || echo "ci: not run:$$left" | tee -a build/ci/$(1).txt; \
 			break; \
 		fi; \
 	done; \
-	echo "$$passed passed, $$failed failed"; \
+	echo "ci: $(1) lane, $$passed passed, $$failed failed" | tee -a build/ci/$(1).txt; \
+	echo $$failed > build/ci/$(1).failed
+
+# The function lane's output goes to its log, printed when both lanes have ended; the layout
+# lane's is printed as it runs. A lane without its count of failures counts as failed.
+ci:
+	@mkdir -p build/ci; rm -f build/ci/*.failed; start=$$(date +%s); \
+	if ! $(MAKE) --no-print-directory eco-source; then echo "ci: the ECO revision's sources could not be made"; exit 1; fi; \
+	( $(call ci_lane,function,$(CI_FUNCTION_STEPS)) ) > build/ci/function.log 2>&1 & function_lane=$$!; \
+	( $(call ci_lane,layout,$(CI_LAYOUT_STEPS)) ); \
+	wait $$function_lane; \
+	echo "== function lane (build/ci/function.log)"; cat build/ci/function.log; \
+	cat build/ci/function.txt build/ci/layout.txt > build/ci/steps.txt 2>/dev/null; \
+	failed=0; for lane in function layout; do \
+		count=$$(cat build/ci/$$lane.failed 2>/dev/null); \
+		case $$count in 0) ;; [0-9]*) failed=$$((failed + count));; *) echo "ci: $$lane lane gave no count"; failed=$$((failed + 1));; esac; \
+	done; \
+	echo "$$(grep -c ' passed in ' build/ci/steps.txt) passed, $$failed failed, $$(( $$(date +%s) - start )) s"; \
 	test $$failed -eq 0
