@@ -207,4 +207,9 @@ Noticed
   the tile's.
 - The hand-off manifest lists every run of a level it finds, the tile's typical-window run (``SIGNOFF PARTIAL``) among
   them; the views come from the release runs, as the manifest says.
-- CI took 32 min 28 s in a fresh clone of ``59ad40b`` beside the second attempt's flows and tile sign-off; {CI}
+- CI took 32 min 28 s in a fresh clone of ``59ad40b`` beside the second attempt's flows and tile sign-off; on an idle machine, in a fresh clone of ``4abdbda``, its
+  twenty-one steps one after another took 26 min 19 s (``top_function`` 274 s, ``bench_faults`` 278 s, ``top_early``
+  166 s). CI now runs them in two lanes side by side, the function checks and the layout checks (``c09bf49``): 17 min
+  25 s in a fresh clone of ``c09bf49`` on an otherwise idle machine, 21 of 21 steps passed, the function lane the longer
+  (``top_function`` 431 s on its 6 cores). A lane whose step fails stops, lists the steps it did not run and fails CI;
+  that was seen on a step made to fail in the function lane, while the layout lane passed.

@@ -292,9 +292,12 @@ placement gate (unconstrained endpoints, names that match nothing, illegal macro
 equivalence proof of the placed tile, the early sign-off of both levels of both grades, the layout checks of the placed
 tile and top with their faults, the drop-in check (sign-off's `frozen` check of the placed 1.2 GHz top against the placed
 1.125 GHz top, and a copy with one pin moved that must fail it), the layout digest of both placed tops against release
-1.4's with its fault, and the tile's proof against release 1.4's tile and its own test of the sums. Release 1.4's CI,
-twenty steps, took 21 min 1 s from a fresh clone of `ef4b216` on an idle machine; the steps now are twenty-one and have
-not been timed together.
+1.4's with its fault, and the tile's proof against release 1.4's tile and its own test of the sums. The twenty-one steps
+run in two lanes side by side, the function checks (their sign-off runs on 6 cores) and the layout checks (the flow on
+its 8 threads), after the ECO revision's sources are made; each lane stops at its first failed step, and CI fails when
+either lane fails or gives no count. From a fresh clone of `c09bf49` on an otherwise idle machine CI took 17 min 25 s,
+the function lane being the longer; the same steps one after another took 26 min 19 s at `4abdbda` (run 038). A step
+named in the lists without a rule of its own would pass as an empty target; every listed step has one.
 
 The release flow is
 
