@@ -28,6 +28,7 @@ commit, and `make signoff` rebuilds it from that commit alone.
 | 1.2 | `e383a12` | run 029, `make signoff` from a fresh clone of `311c9d7` | The testbench counts the power-up reset from the first edge that samples it (run 028), and both levels are signed off. The invariants behind the top's two surviving mutants were proved from reset, but their equivalence proofs ended undecided, so both stay survivors. RTL, layouts and interface unchanged. |
 | 1.3 | `0384e35` | run 032, `make signoff` from a fresh clone of `0a4b63b`, hand-off from `f20ad5d` | Spare cells in both levels (run 030), and the top's ECO revision with a capture-done interrupt, made in metal on the base's routed top (run 031). The tile, the base top and the ECO top are signed off, and the ECO revision is handed off. |
 | 1.4 | `a710dc9` | run 035, `make signoff` from a fresh clone of `b15ccdd` (its two invariant steps again at `1d78ed1`), hand-off from `3e6033c` | The 1.2 GHz grade in the same outline with the same pins (runs 033, 034): its tile and top are signed off, the top built from the ECO revision's sources and held to the 1.125 GHz routed top's pins and outline. The 1.125 GHz grade is rebuilt with layouts equal to release 1.3's and signed off again. Either grade is handed off. |
+| 1.5 | `e2ef14c` | run 038, `make signoff` from a fresh clone of `c827c3a` (with `ce39909` pulled in), release bars and hand-off at `389b7d1` and `4abdbda`; runs 036, 037 | Power recovery of both grades in the same outline, pins and interface: the tile's term registers gated on valid beats and its accumulators split into gated upper bits (proved equal to release 1.4's tile), both tops from the ECO revision's sources, the result banks on the VSS bump row, leakage recovery. Logic power 12.7% and 13.9% lower at peak and 13.7% and 15.2% lower on the typical window (1.125 and 1.2 GHz); the 1.2 GHz top's VSS drop 1.72% on the peak window, where release 1.4 misses its 2% with 2.004%. All four configurations signed off and their release bars passed; either grade is handed off. |
 
 The commits after `66a325a` up to `ba95f5a` change only documents and run records, which `make signoff` does not read.
 The commits after `311c9d7` up to `e383a12` likewise change only documents and run records. After `0a4b63b` up to
@@ -35,8 +36,13 @@ The commits after `311c9d7` up to `e383a12` likewise change only documents and r
 `make signoff`), the documents, the run records and the layout pictures. After `b15ccdd` up to `a710dc9`, release 1.4
 changes the hand-off and view check so that they serve either grade (`cfa430a`, not run by `make signoff`), the log
 filter of the invariant steps (`1d78ed1`, below), the 1.125 GHz flat timing and loop reports that now name the period
-(`3e6033c`), the documents, the run records, the tool table and the layout pictures. The commits after `e383a12` and `0384e35` only name them here; those after `a710dc9` name it and add the CI time of
-`ef4b216`.
+(`3e6033c`), the documents, the run records, the tool table and the layout pictures. After `c827c3a` up to `e2ef14c`, release 1.5
+adds the 1.2 GHz top's sign-off records (`ce39909`, which run 038 pulled in before that top's record check), the reports
+that `make signoff` writes under `runs/` and the routed pictures, equal to run 038's (`389b7d1`), a mended hand-off fault
+(`4abdbda`, not run by `make signoff`), the documents and run records, and CI in two lanes with stamps written through
+a file of their own process (`c09bf49`): the stamps hold the same text as before, so no stage reruns, but `make signoff`
+was not run again after that change. The commits after `e383a12` and `0384e35` only name them here; those after `a710dc9` name it and add the CI time of
+`ef4b216`; those after `e2ef14c` name it.
 
 ## Release 1.5: power recovery
 
