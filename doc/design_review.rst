@@ -63,7 +63,8 @@ Runs numbered 001 to 013 are the run records of the layout flow. The last column
        holding a request in that gap completed a handshake with logic in reset.
      - Serious
      - The slave sees the synchronized core reset two core cycles before the core logic does and releases ready only
-       after the core logic has left reset. A transaction accepted before the reset completes with SLVERR.
+       after the core logic has left reset. A transaction whose answer has not come back from the core logic when the
+       slave sees the reset completes with SLVERR.
      - ``+test=core_reset``, with requests offered in every cycle and an access in the first cycle after the reset
      - Passes in ``+test=core_reset``
    * - R6
@@ -338,8 +339,8 @@ budgets, before any change was made. The plan carries each fix below.
      - ``make drop-split`` and sign-off ``ir`` on the peak window
      - The memories give 81% of that node's drop; the bank row is centred on the VSS bump row at y = 50 um (run 037).
    * - P5
-     - The pass-through stages cannot hold: ``pass_out`` must equal ``pass_in`` of two cycles earlier in every mode and
-       during either reset, and the bench checks all 257 bits every cycle.
+     - The pass-through stages cannot hold: ``pass_out`` must equal ``pass_in`` of two cycles earlier in every functional
+       cycle and during either reset, and the bench checks all 257 bits every cycle.
      - Minor
      - The stages are struck from the candidates; only their placement can move their power.
      - The bench's pass-through checks

@@ -109,8 +109,9 @@ Either reset may be asserted alone while the other domain runs:
 
 - A core reset alone drops every beat on ``obs_*``, abandons any window, drain, walk, capture or refresh, sets the trim
   codes and the configuration to their reset values and keeps ``trim_strobe`` low. The AXI slave holds its ready outputs
-  low from two core cycles before the core logic enters reset until after it has left it, and a transaction accepted
-  before the reset completes with SLVERR. After the core reset, a refresh writes every trim code (0) on the trim port.
+  low from two core cycles before the core logic enters reset until after it has left it. A transaction whose answer has
+  not come back from the core logic when the slave sees the reset completes with SLVERR, and an answer given earlier
+  stands (Interface chapter, section Clocks and resets). After the core reset, a refresh writes every trim code (0) on the trim port.
 - An AXI reset alone clears the slave, the requests in flight between the AXI and core domains and the interrupt output.
   A transaction in progress is dropped without a response, and a bank or capture read that waits behind the drain or the
   walk is cancelled. Calibration, the registers and the trim port go on undisturbed.
@@ -221,8 +222,8 @@ The budgets of the functional ports are in the Specification chapter (Timing bud
 given under Scan below. They give the delay allowed outside the block, against the mean clock arrival at the port
 registers. The chip's logic and wiring outside the block must fit within them.
 
-Because ``pass_out`` lies below ``pass_in`` bit for bit, the neighbouring lane's bus can run straight through. Its two
-stages have no reset, so ``pass_out`` is undefined for the first two cycles after power-up.
+Because ``pass_out`` lies below ``pass_in`` bit for bit, the neighbouring lane's bus can run straight through in
+functional operation. Its two stages have no reset, so ``pass_out`` is undefined for the first two cycles after power-up.
 
 Trim port
 ---------
@@ -244,6 +245,9 @@ MHz on both clock pins. In shift every pin, the scan ports included, is timed wi
 block on each side. In ``func`` the chains do not shift, so the scan ports carry nothing that the chip waits for within a
 core cycle. They are timed there with 200 ps outside the block (run 012), which keeps every path constrained and leaves
 the rest of the cycle to the wire over the tile rows. The chip's scan wiring must fit both budgets.
+
+The pass-through stages are on the chains, so the neighbouring lane's bus does not pass while the block shifts:
+``pass_out`` then carries scan data.
 
 The chains are numbered as the Interface chapter gives, which places them on the scan pins as follows:
 

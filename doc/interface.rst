@@ -81,7 +81,7 @@ Ports
      - out
      - 257
      - ``clk``
-     - ``pass_in`` delayed by exactly two cycles, south edge
+     - ``pass_in`` delayed by exactly two cycles in functional operation, south edge
    * - ``trim_strobe``
      - out
      - 1
@@ -140,9 +140,13 @@ Clocks and resets
 pins. Both reset pins are synchronized inside the block by two flip-flops in their own domain, so assertion and release both
 take effect a few cycles after the pin changes. Either reset must be held low for at least 16 core cycles. Count the first edge
 of ``clk`` at which ``rst_n`` is sampled high as edge 1. The core logic leaves reset after edge 4, and a beat is accepted from
-edge 5 on. Both resets must be applied after power-up, and the outputs are not defined until the reset has reached the
-logic behind them. The two resets may overlap and may be released in either order. The testbench applies each reset
-alone and both together from power-up; overlapping resets released in either order are not simulated.
+edge 5 on. Entry is counted the same way: with the first edge at which ``rst_n`` is sampled low as edge 1, the core logic
+enters reset after edge 4, so edge 4 is the last edge at which a beat is accepted, and ``trim_strobe`` is low after edge 5.
+With the first edge of ``axi_clk`` at which ``axi_rst_n`` is sampled low as edge 1, the slave's outputs and ``irq`` take the
+values of the table below (AXI reset alone) at edge 3, so a response that is being held stays valid until then. Both resets
+must be applied after power-up, and the outputs are not defined until the reset has reached the logic behind them. The
+two resets may overlap and may be released in either order. The testbench applies each reset alone and both together from
+power-up; overlapping resets released in either order are not simulated.
 
 A core reset alone (``rst_n`` low, ``axi_rst_n`` high):
 
@@ -152,8 +156,13 @@ A core reset alone (``rst_n`` low, ``axi_rst_n`` high):
 - clears ``STATUS`` and ``CTRL``, so ``irq`` falls within two AXI cycles of the core logic entering reset,
 - makes the AXI slave hold ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` low. The slave sees the reset two core
   cycles before the core logic enters it and releases the ready outputs only after the core logic has left it, so no transfer
-  is accepted while the logic behind it is in reset. A transaction accepted before the reset still completes, with response
-  SLVERR (read data 0), and the slave waits for ``s_axi_bready`` or ``s_axi_rready`` as usual.
+  is accepted while the logic behind it is in reset,
+- answers with SLVERR and read data 0 every transaction whose answer has not come back from the core logic when the slave
+  sees the reset, and every transaction accepted from edge 1 on (edge 1 counted as above). An answer given earlier stands,
+  even if its response first shows after the core logic has entered reset, and a presented response never changes. So a
+  register read or write accepted at edge 0 or earlier completes as in operation. A ``SUM`` read with no drain or walk in
+  its way gets SLVERR if it was accepted six edges before edge 1, and returns its data if it was accepted seven edges
+  before edge 1. The slave waits for ``s_axi_bready`` or ``s_axi_rready`` as usual.
 
 When the core logic leaves reset, the block writes every trim code once on the trim port (the refresh below), so that the ADC
 and the registers agree.
@@ -184,7 +193,7 @@ is applied alone:
      - 0
      - 0
    * - ``s_axi_bvalid``, ``s_axi_bresp``, ``s_axi_rvalid``, ``s_axi_rresp``, ``s_axi_rdata``
-     - as in operation, with SLVERR and read data 0 for a transaction in progress
+     - as in operation, with SLVERR and read data 0 for a transaction that the reset answers (see above)
      - 0 (no response, OKAY, data 0)
    * - ``irq``
      - 0
@@ -203,9 +212,10 @@ A beat is accepted at every edge of ``clk`` at which ``obs_valid`` is high and t
 back-pressure. Accepted beats are numbered from 0 after each core reset, and ``BEAT_COUNT`` holds the number of beats accepted
 so far (modulo 2\ :sup:`32`).
 
-Each accepted beat is marked as calibrating if ``CTRL.CAL_EN`` is 1 when it is accepted. A change of ``CAL_EN`` applies to
-beats accepted from some edge between the write's handshake and the fourth core cycle after ``s_axi_bvalid`` rises. ``WIN_INFO.FRESH`` and
-``WIN_FIRST_BEAT`` tell afterwards which beat opened a window.
+Each accepted beat is marked as calibrating if ``CTRL.CAL_EN`` is 1 when it is accepted. A register write (``CTRL``,
+``CMD``, the ``STATUS`` clears, ``WINDOW``, ``SHIFT``, ``LOOP_EN``, ``CODE``) acts at one edge between its handshake and the
+fourth core cycle after ``s_axi_bvalid`` rises, and a change of ``CAL_EN`` applies to beats accepted from that edge.
+``WIN_INFO.FRESH`` and ``WIN_FIRST_BEAT`` tell afterwards which beat opened a window.
 
 Slice s of beat n has sample x[s] and decision d[s]. Indices above 63 continue into beat n+1 (x[64+k] is x[k] of beat n+1),
 and d[-1] is d[63] of beat n-1. Decision codes are 01 (+1), 00 (0) and 11 (-1). The code 10 is taken as 0 and sets the
@@ -221,7 +231,9 @@ A later write changes only the windows that open after it.
 A calibrating beat opens a window when it is the first beat accepted after a core reset, when the beat before it was not
 calibrating, or when the window before it holds 2\ :sup:`W` beats. In the first two cases the window is fresh, and d[-1] of its
 first beat is taken as 0. In the third case the window before it is full and closes, and d[-1] is d[63] of the previous beat. A
-window that is abandoned (by clearing ``CAL_EN`` or by a core reset) never closes, and its sums are lost. A closed window is
+window is abandoned by a core reset, and, while it holds fewer than 2\ :sup:`W` beats, by a beat accepted while ``CAL_EN``
+is 0. Clearing ``CAL_EN`` and setting it again with no beat accepted between leaves the open window running, with its first
+beat, ``FRESH`` and copied settings unchanged. An abandoned window never closes, and its sums are lost. A closed window is
 always drained, walked and reported, whatever ``CAL_EN`` does afterwards.
 
 A beat is processed when the next beat is accepted, because its products use the samples and decision of the next beat. The
@@ -327,8 +339,9 @@ returns what the entry holds when it is served: the new beat if the capture has 
 Pass-through
 ------------
 
-``pass_out`` equals ``pass_in`` of exactly two cycles earlier, in every mode and during either reset. The two stages have no
-reset, so ``pass_out`` is undefined for the first two cycles after power-up.
+``pass_out`` equals ``pass_in`` of exactly two cycles earlier in functional operation (mode ``func``, ``scan_en`` low) and
+during either reset. In scan shift (mode ``shift``, ``scan_en`` high) both stages are on the scan chains, so ``pass_out``
+carries scan data. The two stages have no reset, so ``pass_out`` is undefined for the first two cycles after power-up.
 
 AXI4-Lite slave
 ---------------
@@ -339,11 +352,13 @@ by raising ``s_axi_awready`` and ``s_axi_wready`` together for one cycle, and a 
 until ``s_axi_bready`` or ``s_axi_rready``. The ready outputs are low while the slave is busy and during either reset.
 
 Addresses are byte addresses. Bits 1 and 0 are ignored and ``s_axi_wstrb`` is ignored: every write writes the whole register.
-A read or write of an unmapped address, a write to a read-only register and a transaction in progress at a core reset return
-SLVERR, and such reads return 0. Writes of reserved bits are ignored, and reserved bits read 0.
+A read or write of an unmapped address, a write to a read-only register and a transaction that a core reset answers
+(section Clocks and resets) return SLVERR, and such reads return 0. Writes of reserved bits are ignored, and reserved bits
+read 0.
 
 The core logic acts on each request exactly once, in the core cycle that follows an ``axi_clk`` edge. A register read or write
-completes within four AXI cycles of its handshake. A bank or capture read can wait as given above.
+completes within four AXI cycles of its handshake, and a bank or capture read with nothing to wait for within six. A bank
+or capture read can wait longer as given above.
 
 In the base revision ``irq`` is ``STATUS.WINDOW_DONE`` and ``CTRL.IRQ_EN``, registered in the ``axi_clk`` domain. In the ECO
 revision it is (``STATUS.WINDOW_DONE`` and ``CTRL.IRQ_EN``) or (``STATUS.CAPTURE_DONE`` and ``CTRL.CAPTURE_IRQ_EN``), registered
@@ -383,8 +398,10 @@ Registers
      - RW1C, RO
      - 0x00000800
      - [0] ``WINDOW_DONE``, [1] ``BAD_DECISION``, [2] ``CAPTURE_DONE`` (sticky, write 1 to clear); [8] ``CAPTURE_BUSY``,
-       [9] ``DRAIN_BUSY``, [10] ``WALK_BUSY``, [11] ``REFRESH_BUSY`` (read-only); ``REFRESH_BUSY`` stays 1 from a core
-       reset until the refresh that follows it ends
+       [9] ``DRAIN_BUSY``, [10] ``WALK_BUSY``, [11] ``REFRESH_BUSY`` (read-only); ``DRAIN_BUSY`` from the close until the
+       swap, ``WALK_BUSY`` from the swap until the walk ends, ``REFRESH_BUSY`` from the request until the refresh ends. A
+       walk or refresh that waits for the other is busy. ``REFRESH_BUSY`` stays 1 from a core reset until the refresh
+       that follows it ends
    * - 0x0010
      - ``WINDOW``
      - RW
@@ -445,6 +462,9 @@ Registers
 All other offsets are unmapped. Every core-domain register returns to its reset value at a core reset, and no register is
 affected by an AXI reset.
 
+A read returns the registers as they stand at one edge between its handshake and ``s_axi_rvalid``. ``BEAT_COUNT``,
+``WIN_COUNT``, the sticky flags and the busy bits follow their events within eight core cycles.
+
 Requests that meet
 ------------------
 
@@ -471,11 +491,13 @@ Requests that meet
    * - Write of W, shifts or loop enables in mid-window or mid-walk
      - Read back at once; used from the next window that opens. The open window and any walk keep their copies.
    * - ``CAL_EN`` cleared in mid-window
-     - The open window is abandoned; no drain, walk or interrupt follows for it.
+     - The open window is abandoned at the next beat accepted while ``CAL_EN`` is 0; no drain, walk or interrupt follows
+       for it.
    * - ``CAL_EN`` cleared after the last beat of a full window
      - The window closes when the next beat is accepted, calibrating or not, and is drained, walked and reported.
    * - ``CAL_EN`` cleared and set again during a drain or a walk
-     - The closed window's drain, walk and interrupt complete unchanged. The next calibrating beat opens a fresh window.
+     - The closed window's drain, walk and interrupt complete unchanged. The next calibrating beat opens a fresh window if
+       a beat was accepted while ``CAL_EN`` was 0; otherwise the window that is open runs on.
    * - ``CMD.CAPTURE_START`` during a capture
      - Ignored.
    * - ``CMD.REFRESH`` during a walk or a refresh

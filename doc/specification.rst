@@ -792,7 +792,7 @@ recovery costs setup slack: the tiles sign off at +16.1 ps (1.125 GHz) and +13.7
 Left as they are: the tile's input stage (0.43 mW a tile at peak, whose gate enable would come from the port within the
 tile's input budget), the top's clock tree (its insertion sets the tiles' boundary timing, section Clocks, resets and
 modes), the feeder and spine stages (already gated, running in 62% of the cycles of the workload run) and the
-pass-through stages, which must follow ``pass_in`` in every cycle (Interface chapter).
+pass-through stages, which must follow ``pass_in`` in every functional cycle (Interface chapter).
 
 Power and IR drop
 -----------------
