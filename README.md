@@ -42,7 +42,12 @@ that `make signoff` writes under `runs/` and the routed pictures, equal to run 0
 (`4abdbda`, not run by `make signoff`), the documents and run records, and CI in two lanes with stamps written through
 a file of their own process (`c09bf49`): the stamps hold the same text as before, so no stage reruns, but `make signoff`
 was not run again after that change. The commits after `e383a12` and `0384e35` only name them here; those after `a710dc9` name it and add the CI time of
-`ef4b216`; those after `e2ef14c` name it.
+`ef4b216`; those after `e2ef14c` name it. `cec20a3` changes only the Interface, Integration and Specification chapters
+and the review table: they now state that the pass-through stages are on the scan chains, so `pass_out` carries scan data
+in shift, and they give the read latency of a bank or capture read with nothing to wait for, how `CAL_EN` abandons a
+window, reset entry counted by edges, which transactions a core reset answers with SLVERR, when a register write acts and
+how the `STATUS` busy bits, counters and sticky flags follow their events. The RTL, the netlists and every figure are
+unchanged.
 
 ## Release 1.5: power recovery
 
@@ -229,7 +234,9 @@ falls one AXI edge late fails it (`make late-irq-fault REVISION=eco`).
 
 ## Closed and open
 
-Closed in 1.5 (runs 036 to 038): release 1.4 measured on the peak and typical windows, by unit, group and gated clock,
+Closed after 1.5, in the documents only (`cec20a3`): the pass-through in scan shift and the port behaviour that the
+Interface chapter left open, as the paragraph under Releases lists. Closed in 1.5 (runs 036 to 038): release 1.4
+measured on the peak and typical windows, by unit, group and gated clock,
 with its worst drop split by unit; the tile's gated terms and split accumulators, proved equal to release 1.4's tile
 and tested alone; both tops from the ECO revision's sources with one set of flow files for both grades; the bank row on
 the VSS bump row; leakage recovery; all four configurations signed off from a fresh clone with the logic power, drop
@@ -262,6 +269,13 @@ Open:
 - A top's sign-off run made without its tile's sign-off run counts each tile at 0 mW in `power`, which then passes;
   only `levels` fails (74.44 mW against 159.15 mW at 1.2 GHz, run 038). The logic power takes each tile from the tile's
   own run of the same window, so it does not rest on what the top's run gives its tiles.
+- The bench does not check as bounds what the Interface chapter gives since `cec20a3`: the response latency of the
+  AXI4-Lite slave (four AXI cycles for a register, six for a bank or capture read with nothing to wait for), the edges
+  of reset entry, `CAL_EN` cleared and set again with no beat between, and the eight-cycle lag of the counters, sticky
+  flags and busy bits. Around a core reset it requires SLVERR of a transaction accepted before the core logic enters
+  reset and answered after, but accepts SLVERR or OKAY for one answered in the cycles between the pin's fall and that
+  entry, so the boundary the chapter now gives is not checked. Its AXI checker does check that a presented response
+  stays stable until its handshake. No simulation was run for that change.
 - The block cannot tell firmware its grade: `ID` and every register read the same in both grades (Interface chapter).
 - Every observation input of the top takes two hold cells where one leaves it 0.5 ps short of the 10 ps margin; a
   smaller margin there would take about 640 cells off in each grade. Not run (run 026).
