@@ -158,11 +158,12 @@ A core reset alone (``rst_n`` low, ``axi_rst_n`` high):
   cycles before the core logic enters it and releases the ready outputs only after the core logic has left it, so no transfer
   is accepted while the logic behind it is in reset,
 - answers with SLVERR and read data 0 every transaction whose answer has not come back from the core logic when the slave
-  sees the reset, and every transaction accepted from edge 1 on (edge 1 counted as above). An answer given earlier stands,
-  even if its response first shows after the core logic has entered reset, and a presented response never changes. So a
-  register read or write accepted at edge 0 or earlier completes as in operation. A ``SUM`` read with no drain or walk in
-  its way gets SLVERR if it was accepted six edges before edge 1, and returns its data if it was accepted seven edges
-  before edge 1. The slave waits for ``s_axi_bready`` or ``s_axi_rready`` as usual.
+  sees the reset, and every transaction accepted from edge 1 on, edge 1 being the first edge of ``clk`` at which ``rst_n``
+  is sampled low. An answer given earlier stands, even if its response first shows after the core logic has entered
+  reset, and a presented response never changes. A register read or write accepted at edge 0 or earlier therefore
+  completes as in operation. A ``SUM`` read with no drain or walk in its way gets SLVERR if it was accepted six edges
+  before edge 1, and returns its data if it was accepted seven edges before edge 1. The slave waits for ``s_axi_bready``
+  or ``s_axi_rready`` as usual.
 
 When the core logic leaves reset, the block writes every trim code once on the trim port (the refresh below), so that the ADC
 and the registers agree.
