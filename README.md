@@ -42,7 +42,7 @@ that `make signoff` writes under `runs/` and the routed pictures, equal to run 0
 (`4abdbda`, not run by `make signoff`), the documents and run records, and CI in two lanes with stamps written through
 a file of their own process (`c09bf49`): the stamps hold the same text as before, so no stage reruns, but `make signoff`
 was not run again after that change. The commits after `e383a12` and `0384e35` only name them here; those after `a710dc9` name it and add the CI time of
-`ef4b216`; those after `e2ef14c` name it. `cec20a3` changes only the Interface, Integration and Specification chapters
+`ef4b216`; those after `e2ef14c` name it. `cec20a3` and `1f9f731` change only the Interface, Integration and Specification chapters
 and the review table: they now state that the pass-through stages are on the scan chains, so `pass_out` carries scan data
 in shift, and they give the read latency of a bank or capture read with nothing to wait for, how `CAL_EN` abandons a
 window, reset entry counted by edges, which transactions a core reset answers with SLVERR, when a register write acts and
@@ -234,7 +234,7 @@ falls one AXI edge late fails it (`make late-irq-fault REVISION=eco`).
 
 ## Closed and open
 
-Closed after 1.5, in the documents only (`cec20a3`): the pass-through in scan shift and the port behaviour that the
+Closed after 1.5, in the documents only (`cec20a3`, `1f9f731`): the pass-through in scan shift and the port behaviour that the
 Interface chapter left open, as the paragraph under Releases lists. Closed in 1.5 (runs 036 to 038): release 1.4
 measured on the peak and typical windows, by unit, group and gated clock,
 with its worst drop split by unit; the tile's gated terms and split accumulators, proved equal to release 1.4's tile
