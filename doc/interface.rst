@@ -161,9 +161,9 @@ A core reset alone (``rst_n`` low, ``axi_rst_n`` high):
   sees the reset, and every transaction accepted from edge 1 on, edge 1 being the first edge of ``clk`` at which ``rst_n``
   is sampled low. An answer given earlier stands, even if its response first shows after the core logic has entered
   reset, and a presented response never changes. A register read or write accepted at edge 0 or earlier therefore
-  completes as in operation. A ``SUM`` read with no drain or walk in its way gets SLVERR if it was accepted six edges
-  before edge 1, and returns its data if it was accepted seven edges before edge 1. The slave waits for ``s_axi_bready``
-  or ``s_axi_rready`` as usual.
+  completes as in operation. A ``SUM`` low-word read with no drain or walk in its way gets SLVERR if it was accepted six
+  edges before edge 1, and returns its data if it was accepted seven edges before edge 1. A high-word read makes no bank
+  access and completes like a register read. The slave waits for ``s_axi_bready`` or ``s_axi_rready`` as usual.
 
 When the core logic leaves reset, the block writes every trim code once on the trim port (the refresh below), so that the ADC
 and the registers agree.
