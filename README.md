@@ -46,8 +46,9 @@ was not run again after that change. The commits after `e383a12` and `0384e35` o
 and the review table: they now state that the pass-through stages are on the scan chains, so `pass_out` carries scan data
 in shift, and they give the read latency of a bank or capture read with nothing to wait for, how `CAL_EN` abandons a
 window, reset entry counted by edges, which transactions a core reset answers with SLVERR, when a register write acts and
-how the `STATUS` busy bits, counters and sticky flags follow their events. The RTL, the netlists and every figure are
-unchanged.
+how the `STATUS` busy bits, counters and sticky flags follow their events. `36e8c05` changes one sentence of the
+Interface chapter: the SLVERR example of a core reset now names a `SUM` low-word read, and a high-word read, which makes
+no bank access, completes like a register read. The RTL, the netlists and every figure are unchanged.
 
 ## Release 1.5: power recovery
 
@@ -234,8 +235,9 @@ falls one AXI edge late fails it (`make late-irq-fault REVISION=eco`).
 
 ## Closed and open
 
-Closed after 1.5, in the documents only (`cec20a3`, `1f9f731`): the pass-through in scan shift and the port behaviour that the
-Interface chapter left open, as the paragraph under Releases lists. Closed in 1.5 (runs 036 to 038): release 1.4
+Closed after 1.5, in the documents only (`cec20a3`, `1f9f731`, `36e8c05`): the pass-through in scan shift, the port behaviour
+that the Interface chapter left open, and the SLVERR example of a core reset for a `SUM` high-word read, as the paragraph
+under Releases lists. Closed in 1.5 (runs 036 to 038): release 1.4
 measured on the peak and typical windows, by unit, group and gated clock,
 with its worst drop split by unit; the tile's gated terms and split accumulators, proved equal to release 1.4's tile
 and tested alone; both tops from the ECO revision's sources with one set of flow files for both grades; the bank row on
@@ -274,8 +276,8 @@ Open:
   of reset entry, `CAL_EN` cleared and set again with no beat between, and the eight-cycle lag of the counters, sticky
   flags and busy bits. Around a core reset it requires SLVERR of a transaction accepted before the core logic enters
   reset and answered after, but accepts SLVERR or OKAY for one answered in the cycles between the pin's fall and that
-  entry, so the boundary the chapter now gives is not checked. Its AXI checker does check that a presented response
-  stays stable until its handshake. No simulation was run for that change.
+  entry, so the boundary the chapter now gives is not checked, for a `SUM` low-word read or a high-word read. Its AXI
+  checker does check that a presented response stays stable until its handshake. No simulation was run for that change.
 - The block cannot tell firmware its grade: `ID` and every register read the same in both grades (Interface chapter).
 - Every observation input of the top takes two hold cells where one leaves it 0.5 ps short of the 10 ps margin; a
   smaller margin there would take about 640 cells off in each grade. Not run (run 026).
